@@ -54,7 +54,7 @@ Arithmetic
 
 Every datapath word is two's complement. Measurements, states, coefficients and the rounded prediction are 16 bits. Feedforward
 values and kicks are 14 bits and are sign-extended to 16 bits when they are operands. Each product is 32 bits and is summed in
-40 bits (sums of at most 20 products never leave that range).
+40 bits (the longest sum, 22 products of a kick, stays below 2^35).
 
 Every coefficient has 13 fraction bits (value range -4.0 to +3.99988). Measurements, states, kicks and feedforward are integers.
 So every sum of products has 13 fraction bits, and every row uses the same rounding:
@@ -140,7 +140,7 @@ that matches decides:
    * - case
      - outcome
    * - no train armed
-     - dropped (outside a train); nothing else changes
+     - dropped (outside a train); the expected index is not changed
    * - the block is not ready
      - dropped (early); the expected index is not changed
    * - lone beat
@@ -155,7 +155,11 @@ that matches decides:
 Each drop increments the drop counter and records its cause in the status register. A dropped bunch produces no kicks and leaves
 the states and the previous kicks unchanged. A realignment reads the control word and feedforward of the new expected index and
 computes a and b again from the held s and u with that bunch's gain set. This is needed because the prediction depends on the gain
-set of the bunch that it serves. If the new expected index is 2048, the train ends instead.
+set of the bunch that it serves. If the new expected index would be 2048 or more (a lone beat or a wrong index of 2047 or more), it is set to 2048 and the train
+ends instead. If a realignment makes bunch 2047 the expected one, bunch 2047 is accepted and counted and updates the states, but no
+kick set follows it, because there is no bunch 2048; the train then ends. A bunch that is judged at the edge at which a marker is
+first seen is judged before the marker acts. Bunch 0's kicks take no part in the saturation test and ``kick_limit`` is not sampled
+for them.
 
 Control word and feedforward
 ----------------------------
@@ -316,7 +320,7 @@ Memories
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 8
      - memory k holds kicker k; word w holds bunches 4w to 4w+3, bunch 4w + m in bits 16m+15 to 16m (field bits 13:0 the
-       feedforward kick, bits 15:14 bits 2k+1 and 2k of the bunch's control word)
+       feedforward kick, bit 15 holds bit 2k+1 and bit 14 bit 2k of the bunch's control word)
    * - ``u_cons``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 4
