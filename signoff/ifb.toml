@@ -1,0 +1,33 @@
+# Yellowtail-IFB sign-off
+include = "signoff/ifb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ifb/1_synth.v"
+def = "build/ifb/6_final.def"
+gds = "build/ifb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ifb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifb_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ifb_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_out is driven low in the RTL"
