@@ -57,6 +57,9 @@ module ifb #(
   logic [31:0] access_wdata;
   logic        access_done;
   logic [31:0] access_rdata;
+  logic        table_write;
+  logic [15:0] table_address;
+  logic [31:0] table_wdata;
   logic        table_start;
   logic        table_done;
   logic [31:0] table_rdata;
@@ -182,6 +185,9 @@ module ifb #(
     .access_done    (access_done),
     .access_rdata   (access_rdata),
     .table_start    (table_start),
+    .table_write    (table_write),
+    .table_address  (table_address),
+    .table_wdata    (table_wdata),
     .table_done     (table_done),
     .table_rdata    (table_rdata),
     .table_refused  (table_refused),
@@ -210,9 +216,9 @@ module ifb #(
     .beat_valid         (beat_valid),
     .beat_bunch         (beat_bunch),
     .table_start        (table_start),
-    .table_write        (access_write),
-    .table_address      (access_address),
-    .table_wdata        (access_wdata),
+    .table_write        (table_write),
+    .table_address      (table_address),
+    .table_wdata        (table_wdata),
     .table_done         (table_done),
     .table_rdata        (table_rdata),
     .table_refused      (table_refused),

@@ -16,6 +16,9 @@ module ifb_csr #(
 
   // tables through the sequencer
   output logic         table_start,
+  output logic         table_write,
+  output logic [15:0]  table_address,
+  output logic [31:0]  table_wdata,
   input  logic         table_done,
   input  logic [31:0]  table_rdata,
   input  logic         table_refused,
@@ -54,15 +57,42 @@ module ifb_csr #(
   logic [31:0] kicksets_q;
   logic [31:0] status;
 
+  logic        request_start_q;
+  logic        request_write_q;
+  logic [15:0] request_address_q;
+  logic [31:0] request_wdata_q;
+
+  // take the held request into the clk domain
+  // The held address and data cross from cfg_clk; registering them here keeps the decode out of the crossing's bound.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_start_q <= 1'b0;
+    end else begin
+      request_start_q <= access_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      request_write_q <= access_write;
+      request_address_q <= access_address;
+      request_wdata_q <= access_wdata;
+    end
+  end
+
+  assign table_write = request_write_q;
+  assign table_address = request_address_q;
+  assign table_wdata = request_wdata_q;
+
   // decode
-  assign table_access = access_address < 16'h4800;
-  assign table_start = access_start && table_access;
-  assign register_write = access_start && !table_access && access_write;
+  assign table_access = request_address_q < 16'h4800;
+  assign table_start = request_start_q && table_access;
+  assign register_write = request_start_q && !table_access && request_write_q;
 
   assign status = {19'd0, bist_done, bist_mode_sync, cause_q, 3'd0, refused_q, owner_bist, owner_train, owner_table, train_armed};
 
   always_comb begin
-    case (access_address)
+    case (request_address_q)
       ADDRESS_IDENT: register_rdata = {16'h5954, 8'h01, 8'(LANES)};
       ADDRESS_STATUS: register_rdata = status;
       ADDRESS_EXPECTED: register_rdata = {20'd0, expected};
@@ -78,13 +108,13 @@ module ifb_csr #(
     if (!rst_n) begin
       register_done_q <= 1'b0;
     end else begin
-      register_done_q <= access_start && !table_access;
+      register_done_q <= request_start_q && !table_access;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access_start) begin
-      register_rdata_q <= access_write ? 32'd0 : register_rdata;
+    if (request_start_q) begin
+      register_rdata_q <= request_write_q ? 32'd0 : register_rdata;
     end
   end
 
@@ -99,12 +129,12 @@ module ifb_csr #(
     end else begin
       if (table_refused) begin
         refused_q <= 1'b1;
-      end else if (register_write && access_address == ADDRESS_CLEAR && access_wdata[4]) begin
+      end else if (register_write && request_address_q == ADDRESS_CLEAR && request_wdata_q[4]) begin
         refused_q <= 1'b0;
       end
       if (drop_event) begin
         cause_q <= drop_cause;
-      end else if (register_write && access_address == ADDRESS_CLEAR && access_wdata[8]) begin
+      end else if (register_write && request_address_q == ADDRESS_CLEAR && request_wdata_q[8]) begin
         cause_q <= '0;
       end
     end
@@ -117,17 +147,17 @@ module ifb_csr #(
       dropped_q <= '0;
       kicksets_q <= '0;
     end else begin
-      if (register_write && access_address == ADDRESS_ACCEPTED) begin
+      if (register_write && request_address_q == ADDRESS_ACCEPTED) begin
         accepted_q <= 32'(accept_event);
       end else begin
         accepted_q <= accepted_q + 32'(accept_event);
       end
-      if (register_write && access_address == ADDRESS_DROPPED) begin
+      if (register_write && request_address_q == ADDRESS_DROPPED) begin
         dropped_q <= 32'(drop_event);
       end else begin
         dropped_q <= dropped_q + 32'(drop_event);
       end
-      if (register_write && access_address == ADDRESS_KICKSETS) begin
+      if (register_write && request_address_q == ADDRESS_KICKSETS) begin
         kicksets_q <= 32'(kick_event);
       end else begin
         kicksets_q <= kicksets_q + 32'(kick_event);

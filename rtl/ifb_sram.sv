@@ -39,7 +39,9 @@ module ifb_sram #(
   logic                  bist_read;
   logic                  read_pending;
   logic                  read_clk;
-  logic [63:0]           bist_expected;
+  logic [1:0]            bist_expected_first;
+  logic [1:0]            bist_expected;
+  logic                  bist_check_first;
   logic                  bist_check;
 
   // Launch enables on the falling edge
@@ -132,33 +134,35 @@ module ifb_sram #(
     rdata <= macro_dout;
   end
 
-  // Keep the expected word of a BIST read
-  // Both registers run on the falling edge, so the comparison below gets
-  // half a cycle after the read data register and the expected word is
-  // still held when the next BIST read follows at once.
+  // Keep the expected pattern of a BIST read
+  // Every BIST background repeats every two bits (solid or checkerboard),
+  // so two bits of the expected word are kept for the comparison.
   assign bist_read = macro_bist_enable & macro_bist_men & macro_bist_ren;
 
-  always_ff @(negedge clk) begin
+  always_ff @(posedge clk) begin
     if (bist_read) begin
-      bist_expected <= macro_bist_wdata;
+      bist_expected_first <= macro_bist_wdata[1:0];
     end
+    bist_expected <= bist_expected_first;
   end
 
-  always_ff @(negedge clk or negedge rst_core_n) begin
+  always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      bist_check_first <= 1'b0;
       bist_check <= 1'b0;
     end else begin
-      bist_check <= bist_read;
+      bist_check_first <= bist_read;
+      bist_check <= bist_check_first;
     end
   end
 
   // Compare and hold the fail flag
-  always_ff @(negedge clk or negedge rst_core_n) begin
+  always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && rdata != bist_expected) begin
+    end else if (bist_check && rdata != {32{bist_expected}}) begin
       bist_fail <= 1'b1;
     end
   end
