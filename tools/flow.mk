@@ -1,0 +1,61 @@
+# Rules that run the tools: gatesyn for synthesis, laypnr for floorplan and placement, openroad for pictures
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+PICTURE_TOOL := openroad
+
+FORCE:
+.PHONY: FORCE
+
+$(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR):
+	mkdir -p $@
+
+# Stamps follow the content of each stage's inputs and settings
+$(STAMP_DIR)/synth.hash: FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ --value "$(LANES) $(SYNTH_EFFORT) $(DONT_USE_CELLS)" \
+	  tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCES) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS) \
+	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+$(STAMP_DIR)/floorplan.hash: $(RESULTS_DIR)/1_synth.v FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ \
+	  --value "$(DIE_AREA) $(CORE_AREA) $(PLACE_SITE) $(MACRO_HALO) $(IO_PLACER_H) $(IO_PLACER_V)" \
+	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
+
+$(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.odb FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(ROUTING_LAYER_ADJUSTMENT) $(DONT_USE_CELLS)" \
+	  $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/regions.tcl
+
+# Synthesis
+$(RESULTS_DIR)/1_synth.v: $(STAMP_DIR)/synth.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "synth: $(SYNTH_TOOL), $(NUM_THREADS) threads, LANES=$(LANES)"
+	/usr/bin/time -f "synth wall %e s, peak %M KB" -o $(LOG_DIR)/1_synth.time \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
+	@cat $(LOG_DIR)/1_synth.time
+$(RESULTS_DIR)/1_synth.sdc: $(RESULTS_DIR)/1_synth.v
+
+# Floorplan, scan flops and power grid
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "floorplan: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
+	/usr/bin/time -f "floorplan wall %e s, peak %M KB" -o $(LOG_DIR)/2_floorplan.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/2_floorplan.log; exit 1)
+	@cat $(LOG_DIR)/2_floorplan.time
+
+# Placement
+$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "place: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
+	/usr/bin/time -f "place wall %e s, peak %M KB" -o $(LOG_DIR)/3_place.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/place.tcl > $(LOG_DIR)/3_place.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/3_place.log; exit 1)
+	@cat $(LOG_DIR)/3_place.time
+$(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/3_place.odb
+
+# Picture of the placement, from the DEF since openroad cannot read the layout tool's database
+$(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def
+	PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/3_picture.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/3_picture.log; exit 1)
