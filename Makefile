@@ -1,0 +1,82 @@
+# Yellowtail-IFB layout flow
+
+DESIGN_NAME := ifb
+LANES ?= 32
+NUM_THREADS ?= 8
+
+BUILD_DIR := build/$(DESIGN_NAME)
+RESULTS_DIR := $(BUILD_DIR)
+REPORTS_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+FLOW_DIR := flow
+
+# Kit, read in place at run time
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SLOW_LIB_FILES := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+ADDITIONAL_SLOW_LIBS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Cells that must not appear: clock gates other than the instantiated ones, latches, three-state
+# drivers, delay and fill cells, and pad cells
+DONT_USE_CELLS := sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlh* sg13g2_dll* \
+  sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_* sg13g2_IOPad* \
+  sg13g2_Corner* sg13g2_Filler* bondpad_*
+
+# Synthesis
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILE := constraints/ifb_flow.sdc
+SDC_SOURCES := $(sort $(wildcard constraints/*.tcl))
+SDC_READ_DIR := /opt/signoff
+SYNTH_EFFORT ?= medium
+
+# Floorplan
+DIE_AREA := 0 0 3030 2020
+CORE_AREA := 20 20 3010 2000
+PLACE_SITE := CoreSite
+MACRO_HALO := 5
+IO_PLACER_H := Metal3
+IO_PLACER_V := Metal2
+
+# Placement
+MIN_ROUTING_LAYER := Metal1
+MAX_ROUTING_LAYER := Metal5
+PLACE_DENSITY ?= 0.78
+GPL_TIMING_DRIVEN ?= 1
+GPL_ROUTABILITY_DRIVEN ?= 1
+
+# Routing
+ROUTING_LAYER_ADJUSTMENT := 0.3
+
+export DESIGN_NAME LANES NUM_THREADS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR PLATFORM_DIR
+export TECH_LEF SC_LEF SLOW_LIB_FILES ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS DONT_USE_CELLS
+export RTL_FILES SDC_FILE SDC_READ_DIR SYNTH_EFFORT
+export DIE_AREA CORE_AREA PLACE_SITE MACRO_HALO IO_PLACER_H IO_PLACER_V
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
+export ROUTING_LAYER_ADJUSTMENT
+export OMP_NUM_THREADS := $(NUM_THREADS)
+
+.PHONY: all synth floorplan place picture check-floorplan test clean
+all: place
+
+include tools/flow.mk
+
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/3_place.odb
+picture: $(REPORTS_DIR)/3_place.png
+
+check-floorplan: $(RESULTS_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --lef $(TECH_LEF) \
+	  --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --halo $(MACRO_HALO) \
+	  --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
+test:
+	python3 tests/test_check_floorplan.py
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,14 @@
+# Picture of the placed layout
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Show cells, macros, pins and the grid, without the signal wiring
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Instances/Physical/*" visible true
+save_image -width 3030 $::env(PICTURE_PNG)

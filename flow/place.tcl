@@ -1,0 +1,85 @@
+# Placement of ifb
+
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count $::env(NUM_THREADS)
+
+# Load the floorplan at the slow corner
+read_libraries
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Derate cells and nets by 5%
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Place globally, timing-driven unless that fails to converge
+set density $::env(PLACE_DENSITY)
+set options [list -density $density]
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend options -routability_driven
+}
+set timing_driven $::env(GPL_TIMING_DRIVEN)
+if {$timing_driven} {
+  if {[catch {global_placement -timing_driven {*}$options} message]} {
+    puts "PLACE: timing-driven global placement failed ($message), placing without timing"
+    set timing_driven 0
+  }
+}
+if {!$timing_driven} {
+  global_placement {*}$options
+}
+puts "PLACE: global placement timing_driven=$timing_driven options=$options"
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at the slow corner
+set reports $::env(REPORTS_DIR)
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/place_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $reports/place_hold_paths.rpt
+set summary [open $reports/place_summary.txt w]
+puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+
+# Utilization: cell area without fill over the core less the macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+puts $summary "cells $cells"
+puts $summary "cell_area_um2 [format %.0f $cell_area]"
+puts $summary "macro_area_um2 [format %.0f $macro_area]"
+puts $summary "core_area_um2 [format %.0f $core_area]"
+puts $summary "utilization_pct [format %.2f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]"
+close $summary
+report_design_area
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+
+# Density and congestion by region of the floorplan
+source $::env(FLOW_DIR)/regions.tcl
