@@ -80,3 +80,23 @@ test:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Placed timing in every mode at the slow and fast corners
+STA_TOOL := openroad
+FAST_LIB_FILES := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+ADDITIONAL_FAST_LIBS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+MODES := func shift bist capture
+
+.PHONY: modes
+modes: $(RESULTS_DIR)/3_place.def
+	@rm -f $(REPORTS_DIR)/modes.txt
+	@for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)"; else libs="$(FAST_LIB_FILES) $(ADDITIONAL_FAST_LIBS)"; fi; \
+	    echo "timing $$mode at $$corner"; \
+	    STA_MODE=$$mode STA_CORNER=$$corner STA_LIB_FILES="$$libs" \
+	      $(STA_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/sta_modes.tcl > $(LOG_DIR)/modes_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(LOG_DIR)/modes_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^MODE ' $(LOG_DIR)/modes_$${mode}_$$corner.log | tee -a $(REPORTS_DIR)/modes.txt; \
+	  done; \
+	done
