@@ -20,34 +20,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "test_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ifb_tb",
-    "files": ["tb/ifb_tb_ref.sv", "tb/ifb_tb.sv"],
+    "files": [
+      "tb/ifb_tb_ref.sv",
+      "tb/ifb_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=alloc",
       "+test=errors",
       "+test=regport",
-      "+test=resets",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=markers",
       "+test=bist"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ifb_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ifb_func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": 25},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ifb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 25
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

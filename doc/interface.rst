@@ -196,7 +196,7 @@ or drop a bunch are given in the specification's section *Accepting and dropping
 out the kicks for bunch n + 1: ``kick_valid`` is high for one cycle, 25 cycles (32 lanes) or 35 cycles (16 lanes) after the edge that
 sampled beat 1, with ``kick_bunch`` = n + 1 and the eight kicks in ``kick_data``. ``kick_data`` and ``kick_bunch`` hold their values
 until the next kick set. The start marker produces the kick set of bunch 0. ``kick_valid`` is low while ``rst_n`` is low and while
-``bist_mode`` is high.
+``bist_mode`` is high, from the third ``clk`` edge after ``bist_mode`` rises (it passes a two-flop synchronizer).
 
 ``kick_limit`` is sampled at edge 12 (32 lanes) or 16 (16 lanes) after the edge that sampled beat 1.
 
@@ -282,7 +282,7 @@ Control registers
      - ``EXPECTED``
      - read
      - 0
-     - bits 11:0 the expected bunch index (0 to 2048)
+     - bits 12:0 the expected bunch index (0 to 2048)
    * - 0x8004
      - ``ACCEPTED``
      - read, write clears

@@ -114,7 +114,9 @@ Bunch 0
 -------
 
 ``tm_train_start`` clears the twelve states, sets the expected index to 0 and reads the control word and feedforward of bunch 0.
-It then puts out bunch 0's kicks: each kick is ff[0] of its kicker when the kicker is enabled in the control word of bunch 0, else 0.
+It then puts out bunch 0's kicks, 5 cycles after the edge at which the marker is first seen high (up to 4 cycles later when a
+table access in flight delays the start): each kick is ff[0] of its kicker when the kicker is enabled in the control word of
+bunch 0, else 0.
 These kicks are also u[-1]. The block then computes a and b for bunch 0 with bunch 0's gain set. Bunch 0 is accepted only if
 its second beat comes at least 64 cycles after the edge at which ``tm_train_start`` was first seen high.
 
