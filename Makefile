@@ -64,6 +64,7 @@ export OMP_NUM_THREADS := $(NUM_THREADS)
 all: place
 
 include tools/flow.mk
+include tools/sim.mk
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -100,3 +101,15 @@ modes: $(RESULTS_DIR)/3_place.def
 	    grep '^MODE ' $(LOG_DIR)/modes_$${mode}_$$corner.log | tee -a $(REPORTS_DIR)/modes.txt; \
 	  done; \
 	done
+
+# Small layout picture for the README
+.PHONY: doc-picture
+doc-picture: $(RESULTS_DIR)/3_place.def
+	PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=doc/layout_placed.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/doc_picture.log; exit 1)
+
+# Integration checks, as continuous integration runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

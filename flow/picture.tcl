@@ -11,4 +11,8 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Instances/Physical/*" visible true
-save_image -width 3030 $::env(PICTURE_PNG)
+set width 3030
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)

@@ -71,7 +71,7 @@ module ifb #(
   logic        owner_train;
   logic        bist_owner;
   logic        bist_mode_sync;
-  logic [11:0] expected;
+  logic [12:0] expected;
   logic        accept_event;
   logic        drop_event;
   logic [2:0]  drop_cause;
@@ -86,9 +86,12 @@ module ifb #(
   logic [3:0]       cons_request;
   logic [3:0][7:0]  cons_address;
   logic [3:0][63:0] cons_rdata;
+  logic [19:0]      readback_select;
+  logic             readback_upper;
+  logic [19:0][31:0] readback_data;
   logic             macro_write;
-  logic [63:0]      macro_wdata;
-  logic [63:0]      macro_mask;
+  logic [31:0]      macro_wdata;
+  logic             macro_upper;
   logic [3:0]       cons_table_launch;
   logic [7:0]       cons_table_address;
 
@@ -98,7 +101,7 @@ module ifb #(
   logic [19:0] bist_wen;
   logic [19:0] bist_ren;
   logic [8:0]  bist_address;
-  logic [63:0] bist_wdata;
+  logic [1:0]  bist_pattern;
   logic        bist_clear;
   logic [19:0] bist_macro_fail;
   logic        bist_busy;
@@ -224,14 +227,15 @@ module ifb #(
     .table_refused      (table_refused),
     .gain_request       (gain_request),
     .gain_address       (gain_address),
-    .gain_rdata         (gain_rdata),
     .ff_request         (ff_request),
     .ff_address         (ff_address),
     .ff_rdata           (ff_rdata),
-    .cons_rdata         (cons_rdata),
+    .readback_select    (readback_select),
+    .readback_upper     (readback_upper),
+    .readback_data      (readback_data),
     .macro_write        (macro_write),
     .macro_wdata        (macro_wdata),
-    .macro_mask         (macro_mask),
+    .macro_upper        (macro_upper),
     .cons_table_launch  (cons_table_launch),
     .cons_table_address (cons_table_address),
     .operand_load       (operand_load),
@@ -345,7 +349,7 @@ module ifb #(
     .bist_wen      (bist_wen),
     .bist_ren      (bist_ren),
     .bist_address  (bist_address),
-    .bist_wdata    (bist_wdata),
+    .bist_pattern  (bist_pattern),
     .bist_clear    (bist_clear),
     .bist_fail_in  (bist_macro_fail),
     .bist_busy     (bist_busy)
@@ -359,18 +363,21 @@ module ifb #(
       .clk          (clk_core),
       .rst_core_n   (rst_core_n),
       .scan_en      (scan_en),
-      .request      (gain_request[g]),
-      .write        (macro_write),
-      .address      (gain_address),
-      .wdata        (macro_wdata),
-      .mask         (macro_mask),
+      .request_next (gain_request[g]),
+      .write_next   (macro_write),
+      .address_next (gain_address),
+      .write_data   (macro_wdata),
+      .write_upper  (macro_upper),
       .rdata        (gain_rdata[g]),
+      .readback_select (readback_select[0 + g]),
+      .readback_upper  (readback_upper),
+      .readback_data   (readback_data[0 + g]),
       .bist_enable  (bist_macro_enable[g]),
       .bist_men     (bist_men[g]),
       .bist_wen     (bist_wen[g]),
       .bist_ren     (bist_ren[g]),
       .bist_address (bist_address),
-      .bist_wdata   (bist_wdata),
+      .bist_pattern (bist_pattern),
       .bist_clear   (bist_clear),
       .bist_fail    (bist_macro_fail[g])
     );
@@ -384,18 +391,21 @@ module ifb #(
       .clk          (clk_core),
       .rst_core_n   (rst_core_n),
       .scan_en      (scan_en),
-      .request      (ff_request[g]),
-      .write        (macro_write),
-      .address      (ff_address),
-      .wdata        (macro_wdata),
-      .mask         (macro_mask),
+      .request_next (ff_request[g]),
+      .write_next   (macro_write),
+      .address_next (ff_address),
+      .write_data   (macro_wdata),
+      .write_upper  (macro_upper),
       .rdata        (ff_rdata[g]),
+      .readback_select (readback_select[8 + g]),
+      .readback_upper  (readback_upper),
+      .readback_data   (readback_data[8 + g]),
       .bist_enable  (bist_macro_enable[8 + g]),
       .bist_men     (bist_men[8 + g]),
       .bist_wen     (bist_wen[8 + g]),
       .bist_ren     (bist_ren[8 + g]),
       .bist_address (bist_address),
-      .bist_wdata   (bist_wdata),
+      .bist_pattern (bist_pattern),
       .bist_clear   (bist_clear),
       .bist_fail    (bist_macro_fail[8 + g])
     );
@@ -409,18 +419,21 @@ module ifb #(
       .clk          (clk_core),
       .rst_core_n   (rst_core_n),
       .scan_en      (scan_en),
-      .request      (cons_request[g]),
-      .write        (macro_write),
-      .address      (cons_address[g]),
-      .wdata        (macro_wdata),
-      .mask         (macro_mask),
+      .request_next (cons_request[g]),
+      .write_next   (macro_write),
+      .address_next (cons_address[g]),
+      .write_data   (macro_wdata),
+      .write_upper  (macro_upper),
       .rdata        (cons_rdata[g]),
+      .readback_select (readback_select[16 + g]),
+      .readback_upper  (readback_upper),
+      .readback_data   (readback_data[16 + g]),
       .bist_enable  (bist_macro_enable[16 + g]),
       .bist_men     (bist_men[16 + g]),
       .bist_wen     (bist_wen[16 + g]),
       .bist_ren     (bist_ren[16 + g]),
       .bist_address (bist_address[7:0]),
-      .bist_wdata   (bist_wdata),
+      .bist_pattern (bist_pattern),
       .bist_clear   (bist_clear),
       .bist_fail    (bist_macro_fail[16 + g])
     );

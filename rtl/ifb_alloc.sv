@@ -27,7 +27,7 @@ module ifb_alloc #(
   input  logic [3:0]           table_launch,
   input  logic [7:0]           table_address,
 
-  // constrained gain memories
+  // constrained gain memories, requests a cycle ahead of the wrappers' registers
   output logic [3:0]           cons_request,
   output logic [3:0][7:0]      cons_address,
   input  logic [3:0][63:0]     cons_rdata
@@ -47,8 +47,6 @@ module ifb_alloc #(
   logic [4:0]           count_q;
   logic [3:0]           read_next;
   logic [1:0][7:0]      address_next;
-  logic [3:0]           request_q;
-  logic [1:0][7:0]      address_q;
 
   logic [1:0][2:0]      free_count;
   logic [1:0][3:0][1:0] free_list;
@@ -164,20 +162,9 @@ module ifb_alloc #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_q <= '0;
-    end else begin
-      request_q <= read_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    address_q <= address_next;
-  end
-
-  assign cons_request = request_q;
-  assign cons_address = {address_q[1], address_q[1], address_q[0], address_q[0]};
+  // The wrappers register the request and address themselves.
+  assign cons_request = read_next;
+  assign cons_address = {address_next[1], address_next[1], address_next[0], address_next[0]};
 
   // feedback parts of saturated kickers
   assign lane_load = active_q && int'(count_q) >= LOAD_FIRST && int'(count_q) <= LOAD_FIRST + 2;

@@ -12,7 +12,7 @@ module ifb_bist (
   output logic [19:0] bist_wen,
   output logic [19:0] bist_ren,
   output logic [8:0]  bist_address,
-  output logic [63:0] bist_wdata,
+  output logic [1:0]  bist_pattern,
   output logic        bist_clear,
   input  logic [19:0] bist_fail_in,
   output logic        bist_busy
@@ -43,7 +43,8 @@ module ifb_bist (
   logic        has_write;
   logic        op_read;
   logic        invert;
-  logic [63:0] pattern;
+  logic [1:0]  pattern;
+  logic        finished;
   logic        address_done;
   logic        element_done;
   logic        enable_phase;
@@ -91,9 +92,10 @@ module ifb_bist (
   end
 
   // Form the background
-  // The checkerboard alternates bits and is inverted on odd addresses.
+  // The checkerboard alternates bits and is inverted on odd addresses. The
+  // wrappers repeat these two bits across the word.
   always_comb begin
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
       pattern[bit_index] = (checkerboard & (bit_index[0] ~^ address[0])) ^ invert;
     end
   end
@@ -179,7 +181,7 @@ module ifb_bist (
   // The BIST enable of a group is raised two cycles before its first
   // operation and dropped two cycles after its last, with every memory
   // enable low, to keep the macro's guard cycle around a change of
-  // A_BIST_EN. The drain also lets the last comparison reach the fail flags.
+  // A_BIST_EN.
   assign enable_phase = (state == ENTER) || (state == RUN) || (state == DRAIN);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -203,18 +205,22 @@ module ifb_bist (
 
   always_ff @(posedge clk) begin
     bist_address <= address;
-    bist_wdata <= pattern;
+    bist_pattern <= pattern;
   end
 
   // Report the result
+  // The wrappers take the port one cycle late, so the last comparison reaches
+  // the fail flags one cycle after the final guard. The done flag waits for it.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      finished <= 1'b0;
       bist_done <= 1'b0;
       bist_fail_out <= '0;
     end else begin
+      finished <= state == LEAVE && guard && group == 2'd2;
       if (start) begin
         bist_done <= 1'b0;
-      end else if (state == LEAVE && guard && group == 2'd2) begin
+      end else if (finished) begin
         bist_done <= 1'b1;
       end
       if (start) begin

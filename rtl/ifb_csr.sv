@@ -30,7 +30,7 @@ module ifb_csr #(
   input  logic         owner_bist,
   input  logic         bist_mode_sync,
   input  logic         bist_done,
-  input  logic [11:0]  expected,
+  input  logic [12:0]  expected,
   input  logic         accept_event,
   input  logic         drop_event,
   input  logic [2:0]   drop_cause,
@@ -95,7 +95,7 @@ module ifb_csr #(
     case (request_address_q)
       ADDRESS_IDENT: register_rdata = {16'h5954, 8'h01, 8'(LANES)};
       ADDRESS_STATUS: register_rdata = status;
-      ADDRESS_EXPECTED: register_rdata = {20'd0, expected};
+      ADDRESS_EXPECTED: register_rdata = {19'd0, expected};
       ADDRESS_ACCEPTED: register_rdata = accepted_q;
       ADDRESS_DROPPED: register_rdata = dropped_q;
       ADDRESS_KICKSETS: register_rdata = kicksets_q;

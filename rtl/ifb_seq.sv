@@ -25,17 +25,18 @@ module ifb_seq #(
   output logic [31:0]          table_rdata,
   output logic                 table_refused,
 
-  // memories
+  // memories, requests a cycle ahead of the wrappers' registers
   output logic [7:0]           gain_request,
   output logic [8:0]           gain_address,
-  input  logic [7:0][63:0]     gain_rdata,
   output logic [7:0]           ff_request,
   output logic [8:0]           ff_address,
   input  logic [7:0][63:0]     ff_rdata,
-  input  logic [3:0][63:0]     cons_rdata,
+  output logic [19:0]          readback_select,
+  output logic                 readback_upper,
+  input  logic [19:0][31:0]    readback_data,
   output logic                 macro_write,
-  output logic [63:0]          macro_wdata,
-  output logic [63:0]          macro_mask,
+  output logic [31:0]          macro_wdata,
+  output logic                 macro_upper,
   output logic [3:0]           cons_table_launch,
   output logic [7:0]           cons_table_address,
 
@@ -72,7 +73,7 @@ module ifb_seq #(
   output logic                 owner_table,
   output logic                 owner_train,
   output logic                 bist_mode_sync,
-  output logic [11:0]          expected,
+  output logic [12:0]          expected,
   output logic                 accept_event,
   output logic                 drop_event,
   output logic [2:0]           drop_cause
@@ -124,7 +125,7 @@ module ifb_seq #(
   logic        accept_now;
   logic        realign_now;
   logic [12:0] next_expected;
-  logic [11:0] expected_q;
+  logic [12:0] expected_q;
   logic [5:0]  wait_q;
 
   logic        bunch_active_q;
@@ -157,23 +158,19 @@ module ifb_seq #(
   logic        table_grant;
   logic        table_busy_q;
   logic [1:0]  table_count_q;
-  logic        table_read_q;
-  logic [1:0]  table_group_q;
-  logic [2:0]  table_macro_q;
+  logic        table_end;
+  logic        table_end_q;
+  logic [19:0] table_select_q;
   logic        table_half_q;
+  logic [31:0] table_rdata_q;
   logic        table_refused_q;
   logic [1:0]  table_group;
   logic [2:0]  table_macro;
   logic [8:0]  table_word;
 
-  logic [7:0]  gain_request_q;
-  logic [8:0]  gain_address_q;
-  logic [7:0]  ff_request_q;
-  logic [8:0]  ff_address_q;
-  logic        macro_write_q;
-  logic [63:0] macro_wdata_q;
-  logic [63:0] macro_mask_q;
-  logic [63:0] table_word_data;
+  logic [31:0] macro_wdata_q;
+  logic        macro_upper_q;
+  logic [31:0] table_half_data;
 
   // marker port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -232,7 +229,7 @@ module ifb_seq #(
       cause = CAUSE_FRAMING;
     end else if (pending_bunch_q[11]) begin
       cause = CAUSE_RANGE;
-    end else if (pending_bunch_q != expected_q) begin
+    end else if (13'(pending_bunch_q) != expected_q) begin
       cause = CAUSE_INDEX;
     end else begin
       cause = 3'd0;
@@ -291,14 +288,14 @@ module ifb_seq #(
         armed_q <= 1'b0;
       end else if ((accept_now || realign_now) && next_expected[11]) begin
         armed_q <= 1'b0;
-      end else if (bunch_active_q && int'(bunch_count_q) == KICK_COUNT && expected_q == 12'd2047) begin
+      end else if (bunch_active_q && int'(bunch_count_q) == KICK_COUNT && expected_q == 13'd2047) begin
         armed_q <= 1'b0;
       end
 
       if (start_go) begin
         expected_q <= '0;
       end else if (accept_now || realign_now) begin
-        expected_q <= next_expected[11] ? 12'd2048 : next_expected[11:0];
+        expected_q <= next_expected;
       end
 
       // readiness countdown
@@ -373,7 +370,7 @@ module ifb_seq #(
 
   assign feedforward = feedforward_q;
   assign enable = control_q[12:5];
-  assign kick_index = expected_q;
+  assign kick_index = expected_q[11:0];
   assign start_kicks = prefetch_q[3] && prefetch_start_q[3];
   assign clear_state = prefetch_q[1] && prefetch_start_q[1];
 
@@ -420,7 +417,7 @@ module ifb_seq #(
           launch_set = bunch_set_q;
         end
       end
-    end else if (first_beat && owner_q == OWNER_TRAIN && armed_q && wait_q <= 6'd1 && beat_bunch == expected_q) begin
+    end else if (first_beat && owner_q == OWNER_TRAIN && armed_q && wait_q <= 6'd1 && 13'(beat_bunch) == expected_q) begin
       // Read the first kick row on beat 0 of the expected bunch, before the bunch is judged.
       launch_now = 1'b1;
     end
@@ -491,17 +488,23 @@ module ifb_seq #(
     table_word = (table_group == 2'd2) ? {1'b0, table_address[8:1]} : table_address[9:1];
   end
 
+  // The macros are free once a read's data are in the wrapper's output register, or a write has passed the macro edge,
+  // one cycle after a read's because of the wrapper's write stage. No other request may come before.
+  assign table_end = table_busy_q && table_count_q == 2'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_busy_q <= 1'b0;
       table_count_q <= '0;
+      table_end_q <= 1'b0;
       table_refused_q <= 1'b0;
     end else begin
       table_refused_q <= table_start && !table_grant;
+      table_end_q <= table_end;
       if (table_grant) begin
         table_busy_q <= 1'b1;
         table_count_q <= '0;
-      end else if (table_done) begin
+      end else if (table_end) begin
         table_busy_q <= 1'b0;
       end else if (table_busy_q) begin
         table_count_q <= table_count_q + 2'd1;
@@ -511,72 +514,66 @@ module ifb_seq #(
 
   always_ff @(posedge clk) begin
     if (table_grant) begin
-      table_read_q <= !table_write;
-      table_group_q <= table_group;
-      table_macro_q <= table_macro;
+      table_select_q <= '0;
+      if (table_group == 2'd0) begin
+        table_select_q[int'(table_macro)] <= 1'b1;
+      end else if (table_group == 2'd1) begin
+        table_select_q[8 + int'(table_macro)] <= 1'b1;
+      end else begin
+        table_select_q[16 + int'(table_macro[1:0])] <= 1'b1;
+      end
       table_half_q <= table_address[0];
     end
   end
 
-  // A write is complete after the macro edge, a read once its data are in the output register.
-  assign table_done = table_refused_q || (table_busy_q && table_count_q == (table_read_q ? 2'd2 : 2'd1));
-  assign table_refused = table_refused_q;
+  // collect the selected half from the wrappers
+  assign readback_select = table_select_q;
+  assign readback_upper = table_half_q;
 
   always_comb begin
-    case (table_group_q)
-      2'd0: table_word_data = gain_rdata[table_macro_q];
-      2'd1: table_word_data = ff_rdata[table_macro_q];
-      default: table_word_data = cons_rdata[table_macro_q[1:0]];
-    endcase
-    table_rdata = '0;
-    if (!table_refused_q) begin
-      table_rdata = table_half_q ? table_word_data[63:32] : table_word_data[31:0];
+    table_half_data = '0;
+    for (int macro = 0; macro < 20; macro++) begin
+      table_half_data = table_half_data | readback_data[macro];
     end
   end
 
-  // macro request registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_request_q <= '0;
-      ff_request_q <= '0;
-      macro_write_q <= 1'b0;
-    end else begin
-      gain_request_q <= {8{launch_now}};
-      ff_request_q <= {8{prefetch_now}};
-      if (table_grant && table_group == 2'd0) begin
-        gain_request_q[table_macro] <= 1'b1;
-      end
-      if (table_grant && table_group == 2'd1) begin
-        ff_request_q[table_macro] <= 1'b1;
-      end
-      macro_write_q <= table_grant && table_write;
-    end
+  // Register the read data, as the memories lie across the whole die. The access is reported one cycle after the
+  // macros are free.
+  always_ff @(posedge clk) begin
+    table_rdata_q <= table_half_data;
   end
+
+  assign table_done = table_refused_q || table_end_q;
+  assign table_rdata = table_refused_q ? '0 : table_rdata_q;
+  assign table_refused = table_refused_q;
+
+  // Send requests, addresses and the write flag a cycle ahead
+  // Every wrapper registers its own copy, because one register here would drive memories across the whole die in the half
+  // cycle before their falling-edge registers.
+  always_comb begin
+    gain_request = {8{launch_now}};
+    ff_request = {8{prefetch_now}};
+    if (table_grant && table_group == 2'd0) begin
+      gain_request[table_macro] = 1'b1;
+    end
+    if (table_grant && table_group == 2'd1) begin
+      ff_request[table_macro] = 1'b1;
+    end
+    gain_address = launch_now ? {launch_set, launch_row} : table_word;
+    ff_address = prefetch_now ? prefetch_index[10:2] : table_word;
+  end
+
+  assign macro_write = table_grant && table_write;
 
   always_ff @(posedge clk) begin
-    if (launch_now) begin
-      gain_address_q <= {launch_set, launch_row};
-    end else if (table_grant) begin
-      gain_address_q <= table_word;
-    end
-    if (prefetch_now) begin
-      ff_address_q <= prefetch_index[10:2];
-    end else if (table_grant) begin
-      ff_address_q <= table_word;
-    end
     if (table_grant) begin
-      macro_wdata_q <= {table_wdata, table_wdata};
-      macro_mask_q <= table_address[0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
+      macro_wdata_q <= table_wdata;
+      macro_upper_q <= table_address[0];
     end
   end
 
-  assign gain_request = gain_request_q;
-  assign gain_address = gain_address_q;
-  assign ff_request = ff_request_q;
-  assign ff_address = ff_address_q;
-  assign macro_write = macro_write_q;
   assign macro_wdata = macro_wdata_q;
-  assign macro_mask = macro_mask_q;
+  assign macro_upper = macro_upper_q;
 
   always_comb begin
     cons_table_launch = '0;
@@ -588,7 +585,8 @@ module ifb_seq #(
   assign cons_table_address = table_word[7:0];
 
   // modes and status
-  assign output_blocked = bist_sync;
+  // No kick set follows bunch 2047, as there is no bunch 2048.
+  assign output_blocked = bist_sync || expected_q[11];
   assign bist_enable = bist_sync;
   assign bist_owner = owner_q == OWNER_BIST;
   assign train_armed = armed_q;

@@ -6,34 +6,53 @@ module ifb_sram #(
   input  logic                  clk,
   input  logic                  rst_core_n,
   input  logic                  scan_en,
-  input  logic                  request,
-  input  logic                  write,
-  input  logic [ADDR_WIDTH-1:0] address,
-  input  logic [63:0]           wdata,
-  input  logic [63:0]           mask,
+  input  logic                  request_next,
+  input  logic                  write_next,
+  input  logic [ADDR_WIDTH-1:0] address_next,
+  input  logic [31:0]           write_data,
+  input  logic                  write_upper,
   output logic [63:0]           rdata,
+  input  logic                  readback_select,
+  input  logic                  readback_upper,
+  output logic [31:0]           readback_data,
   input  logic                  bist_enable,
   input  logic                  bist_men,
   input  logic                  bist_wen,
   input  logic                  bist_ren,
   input  logic [ADDR_WIDTH-1:0] bist_address,
-  input  logic [63:0]           bist_wdata,
+  input  logic [1:0]            bist_pattern,
   input  logic                  bist_clear,
   output logic                  bist_fail
 );
 
+  logic                  read_q;
+  logic                  readback_select_q;
+  logic                  readback_upper_q;
+  logic                  write_q;
+  logic                  access_q;
+  logic                  write_pending;
+  logic [ADDR_WIDTH-1:0] address_q;
+  logic [31:0]           write_data_q;
+  logic                  write_upper_q;
+  logic                  bist_enable_q;
+  logic                  bist_men_q;
+  logic                  bist_wen_q;
+  logic                  bist_ren_q;
+  logic [ADDR_WIDTH-1:0] bist_address_q;
+  logic [1:0]            bist_pattern_q;
   logic                  macro_men;
   logic                  macro_wen;
   logic                  macro_ren;
   logic [ADDR_WIDTH-1:0] macro_address;
-  logic [63:0]           macro_wdata;
+  logic [31:0]           macro_wdata;
+  logic                  macro_upper;
   logic [63:0]           macro_mask;
   logic                  macro_bist_enable;
   logic                  macro_bist_men;
   logic                  macro_bist_wen;
   logic                  macro_bist_ren;
   logic [ADDR_WIDTH-1:0] macro_bist_address;
-  logic [63:0]           macro_bist_wdata;
+  logic [1:0]            macro_bist_pattern;
   logic [63:0]           macro_dout;
   logic                  macro_read;
   logic                  bist_read;
@@ -44,27 +63,78 @@ module ifb_sram #(
   logic                  bist_check_first;
   logic                  bist_check;
 
+  // Register the request
+  // Requests, addresses and the write flag arrive a cycle ahead and the
+  // enables are formed here, so that only wires lie in the half cycle before
+  // the falling edge. A write waits one more cycle, and the table path issues
+  // no other request until it has reached the macro.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_q <= 1'b0;
+      write_q <= 1'b0;
+      access_q <= 1'b0;
+      write_pending <= 1'b0;
+    end else begin
+      read_q <= request_next & ~write_next;
+      write_q <= request_next & write_next;
+      access_q <= (request_next & ~write_next) | write_q;
+      write_pending <= write_q;
+    end
+  end
+
+  // Keep the address until the next request
+  always_ff @(posedge clk) begin
+    if (request_next) begin
+      address_q <= address_next;
+    end
+    write_data_q <= write_data;
+    write_upper_q <= write_upper;
+  end
+
+  // Register the BIST port
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      bist_enable_q <= 1'b0;
+      bist_men_q <= 1'b0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+    end else begin
+      bist_enable_q <= bist_enable;
+      bist_men_q <= bist_men;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_address_q <= bist_address;
+    bist_pattern_q <= bist_pattern;
+  end
+
   // Launch enables on the falling edge
-  // The reset is a data input here, not an asynchronous clear, so a reset
-  // arriving in the second half of a cycle cannot cut a macro write short.
+  // These registers have no clear. The reset clears the registers above, and
+  // they follow at the next falling edge, so a reset arriving in the second
+  // half of a cycle cannot cut a macro write short.
   always_ff @(negedge clk) begin
-    macro_men <= rst_core_n & request;
-    macro_wen <= rst_core_n & request & write;
-    macro_ren <= rst_core_n & request & ~write;
-    macro_bist_enable <= rst_core_n & bist_enable;
-    macro_bist_men <= rst_core_n & bist_men;
-    macro_bist_wen <= rst_core_n & bist_wen;
-    macro_bist_ren <= rst_core_n & bist_ren;
+    macro_men <= access_q;
+    macro_wen <= write_pending;
+    macro_ren <= read_q;
+    macro_bist_enable <= bist_enable_q;
+    macro_bist_men <= bist_men_q;
+    macro_bist_wen <= bist_wen_q;
+    macro_bist_ren <= bist_ren_q;
   end
 
   // Launch address and data on the falling edge
   always_ff @(negedge clk) begin
-    macro_address <= address;
-    macro_wdata <= wdata;
-    macro_mask <= mask;
-    macro_bist_address <= bist_address;
-    macro_bist_wdata <= bist_wdata;
+    macro_address <= address_q;
+    macro_wdata <= write_data_q;
+    macro_upper <= write_upper_q;
+    macro_bist_address <= bist_address_q;
+    macro_bist_pattern <= bist_pattern_q;
   end
+
+  assign macro_mask = {{32{macro_upper}}, {32{~macro_upper}}};
 
   // Macro
   if (ADDR_WIDTH == 9) begin : gen_macro
@@ -74,7 +144,7 @@ module ifb_sram #(
       .A_WEN       (macro_wen),
       .A_REN       (macro_ren),
       .A_ADDR      (macro_address),
-      .A_DIN       (macro_wdata),
+      .A_DIN       ({2{macro_wdata}}),
       .A_DLY       (1'b1),
       .A_DOUT      (macro_dout),
       .A_BM        (macro_mask),
@@ -84,7 +154,7 @@ module ifb_sram #(
       .A_BIST_WEN  (macro_bist_wen),
       .A_BIST_REN  (macro_bist_ren),
       .A_BIST_ADDR (macro_bist_address),
-      .A_BIST_DIN  (macro_bist_wdata),
+      .A_BIST_DIN  ({32{macro_bist_pattern}}),
       .A_BIST_BM   ({64{1'b1}})
     );
   end else begin : gen_macro
@@ -94,7 +164,7 @@ module ifb_sram #(
       .A_WEN       (macro_wen),
       .A_REN       (macro_ren),
       .A_ADDR      (macro_address),
-      .A_DIN       (macro_wdata),
+      .A_DIN       ({2{macro_wdata}}),
       .A_DLY       (1'b1),
       .A_DOUT      (macro_dout),
       .A_BM        (macro_mask),
@@ -104,7 +174,7 @@ module ifb_sram #(
       .A_BIST_WEN  (macro_bist_wen),
       .A_BIST_REN  (macro_bist_ren),
       .A_BIST_ADDR (macro_bist_address),
-      .A_BIST_DIN  (macro_bist_wdata),
+      .A_BIST_DIN  ({32{macro_bist_pattern}}),
       .A_BIST_BM   ({64{1'b1}})
     );
   end
@@ -141,7 +211,7 @@ module ifb_sram #(
 
   always_ff @(posedge clk) begin
     if (bist_read) begin
-      bist_expected_first <= macro_bist_wdata[1:0];
+      bist_expected_first <= macro_bist_pattern;
     end
     bist_expected <= bist_expected_first;
   end
@@ -166,5 +236,20 @@ module ifb_sram #(
       bist_fail <= 1'b1;
     end
   end
+
+  // Offer the selected half for a table read-back
+  // The select is registered here, beside the memory, so that the read-back
+  // of the table path is a plain OR of the wrappers' outputs.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      readback_select_q <= 1'b0;
+      readback_upper_q <= 1'b0;
+    end else begin
+      readback_select_q <= readback_select;
+      readback_upper_q <= readback_upper;
+    end
+  end
+
+  assign readback_data = readback_select_q ? (readback_upper_q ? rdata[63:32] : rdata[31:0]) : 32'd0;
 
 endmodule
