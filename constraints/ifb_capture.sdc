@@ -6,7 +6,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # Keep the macros with the functional paths, as the BIST does not run during scan test.
 set_case_analysis 0 [get_ports bist_mode]
-# Hold both resets released. The tester changes them only while test_clk is stopped, and in these modes they bypass their synchronizers and reach the falling-edge registers of the memory wrappers directly.
+# Hold both resets released. The tester changes them only while test_clk is stopped, and in these modes they bypass their synchronizers and reach the memory wrappers' request registers directly.
 set_case_analysis 1 [get_ports rst_n]
 # Hold cfg_rst_n released for the same reason.
 set_case_analysis 1 [get_ports cfg_rst_n]

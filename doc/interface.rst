@@ -327,8 +327,8 @@ Requests that meet
      - ignored
    * - ``rst_n`` low during a transfer, in any phase
      - The clk side forgets the request. The cfg side's acknowledge is cleared within two ``cfg_clk`` cycles of ``rst_n`` falling and
-       stays low until the clk domain is out of reset. A write that the clk side had started is complete (a macro write takes one
-       cycle), one that it had not started is not performed. When ``rst_n`` rises while ``cfg_req`` is still high and no acknowledge
+       stays low until the clk domain is out of reset. A write that the clk side had started is complete (a macro write takes two
+       cycles), one that it had not started is not performed. When ``rst_n`` rises while ``cfg_req`` is still high and no acknowledge
        was given, the access is performed then. An acknowledge given before ``rst_n`` fell completes the access as usual.
    * - ``cfg_rst_n`` low during a transfer, in any phase
      - The cfg side drops its request level and ``cfg_ack`` at once. The clk side sees the request fall and returns to idle. A write

@@ -332,10 +332,13 @@ Memories
 Each wrapper launches the macro's inputs (address, data, mask, A_MEN, A_WEN, A_REN) from registers on the falling edge of its
 clock, because the macro's input hold times reach 1.38 ns at the slow corner. Read data leaves the macro 6.4 ns after its clock
 edge at the slow corner (5.2 ns for the 256x64 macro), so it is captured by the wrapper's output register, placed at the macro's
-pins, with no logic in between. The macro clock is never later than that register's clock. The address, data and mask registers
-have no reset. A_MEN and A_WEN have no asynchronous clear: the synchronized reset is a data input of their registers, so a reset that
-falls inside a cycle changes them only at the next falling edge and never cuts a write short. A_DLY
-is tied high, and A_BIST_CLK takes the macro's clock.
+pins, with no logic in between. The macro clock is never later than that register's clock. Each wrapper takes its request, address and write flag
+one cycle ahead into rising-edge registers of its own, beside the macro, because a single central register would drive memories across
+the whole die in the half cycle before the falling edge. Table writes and the BIST port pass one more rising-edge register in the
+wrapper, so a write reaches the macro one cycle later than a read. The falling-edge registers have no reset. The rising-edge request
+registers are cleared by the synchronized reset, so a reset that falls inside a cycle changes A_MEN and A_WEN only at the next falling
+edge and never cuts a write short. A_DLY is tied high, and A_BIST_CLK takes the macro's clock. A table read-back takes the selected
+half from a register-selected output of each wrapper, so the table path collects a plain OR of 20 words.
 
 Ownership
 ---------

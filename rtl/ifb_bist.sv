@@ -44,6 +44,7 @@ module ifb_bist (
   logic        op_read;
   logic        invert;
   logic [1:0]  pattern;
+  logic        finished_first;
   logic        finished;
   logic        address_done;
   logic        element_done;
@@ -209,15 +210,18 @@ module ifb_bist (
   end
 
   // Report the result
-  // The wrappers take the port one cycle late, so the last comparison reaches
-  // the fail flags one cycle after the final guard. The done flag waits for it.
+  // The wrappers take the port one cycle late and compare in two steps, so the
+  // last comparison reaches the fail flags two cycles after the final guard.
+  // The done flag waits for it.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      finished_first <= 1'b0;
       finished <= 1'b0;
       bist_done <= 1'b0;
       bist_fail_out <= '0;
     end else begin
-      finished <= state == LEAVE && guard && group == 2'd2;
+      finished_first <= state == LEAVE && guard && group == 2'd2;
+      finished <= finished_first;
       if (start) begin
         bist_done <= 1'b0;
       end else if (finished) begin

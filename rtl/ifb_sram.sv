@@ -59,7 +59,8 @@ module ifb_sram #(
   logic                  read_pending;
   logic                  read_clk;
   logic [1:0]            bist_expected_first;
-  logic [1:0]            bist_expected;
+  logic [3:0][1:0]       bist_expected;
+  logic [3:0]            bist_mismatch;
   logic                  bist_check_first;
   logic                  bist_check;
 
@@ -209,11 +210,15 @@ module ifb_sram #(
   // so two bits of the expected word are kept for the comparison.
   assign bist_read = macro_bist_enable & macro_bist_men & macro_bist_ren;
 
+  // Keep a copy of the pattern for each quarter of the word, as the read data
+  // pins spread over the whole width of the macro.
   always_ff @(posedge clk) begin
     if (bist_read) begin
       bist_expected_first <= macro_bist_pattern;
     end
-    bist_expected <= bist_expected_first;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      bist_expected[quarter] <= bist_expected_first;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -226,13 +231,23 @@ module ifb_sram #(
     end
   end
 
-  // Compare and hold the fail flag
+  // Compare each quarter, then hold the fail flag
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      bist_mismatch <= '0;
+    end else begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        bist_mismatch[quarter] <= bist_check && rdata[16 * quarter +: 16] != {8{bist_expected[quarter]}};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && rdata != {32{bist_expected}}) begin
+    end else if (bist_mismatch != 4'd0) begin
       bist_fail <= 1'b1;
     end
   end
