@@ -365,7 +365,8 @@ The macros have one owner at a time:
 Table accesses from the register port are performed only while the table path owns the macros. Otherwise they are acknowledged
 without effect, a refused read returns 0, and the sticky status bit ``refused`` is set. So a functional read and a table write never
 meet at a macro. ``bist_mode`` high ends a train as ``tm_train_end`` would, and the train then hands the macros to BIST. A start
-marker while the train or BIST owns the macros is ignored. BIST overwrites every table, so the host reloads them after a BIST run.
+marker while the train or BIST owns the macros is ignored. BIST overwrites every table, so the host reloads them after a BIST run. After a complete run every word holds the checkerboard
+background: 0x5555555555555555 at even addresses and 0xAAAAAAAAAAAAAAAA at odd addresses.
 
 Memory BIST
 -----------
