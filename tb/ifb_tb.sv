@@ -312,6 +312,12 @@ module ifb_tb;
     end else if (index != expected_index) begin
       drop(CAUSE_INDEX);
       realign(index + 1, t);
+    end else if (index == 2047) begin
+      // accepted, but there is no bunch 2048 to kick
+      model_accepted++;
+      expected_index = 2048;
+      last_accept_edge = t;
+      end_train(t);
     end else begin
       model_accepted++;
       expected_index = index + 1;
@@ -1375,6 +1381,7 @@ module ifb_tb;
     send_jitter_bunch(2047, t);
     until_edge(t + 80);
     drop_check("index 2047");
+    expect_read(EXPECTED, 2048, "EXPECTED after index 2047 out of turn");
     send_jitter_bunch(18, edge_count + 4);
     drop_check("bunch after the train ended");
     wait_table_owner("after the train ended by index 2047");
@@ -1394,6 +1401,24 @@ module ifb_tb;
     send_jitter_bunch(2047, edge_count + 4);
     drop_check("bunch 2047 after the end");
     wait_table_owner("after the train ended by bunch 2047");
+
+    // realignment to bunch 2047, accepted without a kick set
+    progress("lone beat 2046, then bunch 2047 ends the train");
+    start = edge_count + 4;
+    start_marker(start);
+    t = start + 70;
+    send_beat(2046, t);
+    drop_check("lone beat 2046");
+    expect_read(EXPECTED, 2047, "EXPECTED after the lone beat 2046");
+    e = next_edge(t + 1 + 60);
+    send_jitter_bunch(2047, e);
+    until_edge(e + 80);
+    expect_status("STATUS after bunch 2047 was accepted");
+    expect_read(EXPECTED, 2048, "EXPECTED after bunch 2047 was accepted");
+    expect_read(ACCEPTED, model_accepted, "ACCEPTED after bunch 2047 was accepted");
+    send_jitter_bunch(2046, edge_count + 4);
+    drop_check("bunch after bunch 2047 was accepted");
+    wait_table_owner("after the train ended by accepting bunch 2047");
     limit_noise = 0;
     expect_counters("after the trains");
   endtask
@@ -1978,6 +2003,62 @@ module ifb_tb;
     report_error($sformatf("%s: BIST does not get the macros", what));
   endtask
 
+  // macros 0 to 7 gain, 8 to 15 feedforward, 16 to 19 constrained gain, as bist_fail numbers them
+  function automatic logic [15:0] macro_address(int macro, int word, int half);
+    if (macro < 8) return gain_address(macro, word, half);
+    if (macro < 16) return ff_address(macro - 8, word, half);
+    return cons_address(macro - 16, word, half);
+  endfunction
+
+  // words 2 and 3 and the last two of each macro, which no train in this run reads
+  function automatic int marked_word(int macro, int pick);
+    if (pick < 2) return 2 + pick;
+    return (macro < 16 ? 510 : 254) + pick - 2;
+  endfunction
+
+  function automatic logic [31:0] marked_value(int macro, int pick, int half);
+    return {4'hc, 4'(half), 8'(macro), 16'(marked_word(macro, pick))};
+  endfunction
+
+  task automatic mark_macros();
+    /* verilator unroll_disable */
+    for (int macro = 0; macro < 20; macro++)
+      for (int pick = 0; pick < 4; pick++)
+        for (int half = 0; half < 2; half++)
+          table_write(macro_address(macro, marked_word(macro, pick), half), marked_value(macro, pick, half));
+    /* verilator unroll_disable */
+    for (int macro = 0; macro < 20; macro++)
+      for (int pick = 0; pick < 4; pick++)
+        for (int half = 0; half < 2; half++)
+          expect_read(macro_address(macro, marked_word(macro, pick), half), marked_value(macro, pick, half),
+                      $sformatf("macro %0d word %0d before the BIST run", macro, marked_word(macro, pick)));
+  endtask
+
+  // after a complete run every word holds the checkerboard background
+  task automatic check_checkerboard();
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] background;
+    int word;
+    int wrong;
+    wrong = 0;
+    /* verilator unroll_disable */
+    for (int macro = 0; macro < 20; macro++)
+      for (int pick = 0; pick < 4; pick++)
+        for (int half = 0; half < 2; half++) begin
+          word = marked_word(macro, pick);
+          address = macro_address(macro, word, half);
+          background = word % 2 == 0 ? 32'h55555555 : 32'haaaaaaaa;
+          reg_read(address, data);
+          if (data !== background) begin
+            report_error($sformatf("macro %0d word %0d half %0d reads 0x%08h after the BIST run, expected 0x%08h", macro, word,
+                                   half, data, background));
+            wrong++;
+          end
+        end
+    progress($sformatf("checkerboard read back from 20 macros, %0d halves wrong", wrong));
+  endtask
+
   task automatic test_bist();
     probe_t probes [$];
     probe_t probe;
@@ -2028,6 +2109,10 @@ module ifb_tb;
     end
     check_threshold(probes, "bist_mode");
 
+    // the BIST run must overwrite these
+    progress("marked words in every macro");
+    mark_macros();
+
     // a train ended by bist_mode
     progress("train ended by bist_mode");
     make_offsets(800);
@@ -2076,6 +2161,7 @@ module ifb_tb;
     bist_mode = 0;
     wait_table_owner("after the BIST run");
     if (bist_done !== 1'b1) report_error("bist_done fell without a new start");
+    check_checkerboard();
     until_edge(edge_count + 2);
     bist_mode = 1;
     wait_bist_owner("second bist_mode");
