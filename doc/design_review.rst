@@ -3,8 +3,8 @@ Yellowtail-IFB design review
 
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second reading
 of the plan and the requirements added the cases R-1 to R-5. Each row gives the failing case, its severity, the fix now in the
-specification (or the reason for none) and the test or run of this project that covers it. A case marked *planned* has no test that
-has run yet.
+specification (or the reason for none) and the test or run of this project that covers it. Every bench run named here passes on
+the RTL (sign-off run bench-final).
 
 .. list-table::
    :header-rows: 1
@@ -64,12 +64,12 @@ has run yet.
      - The centre band could not hold the lanes at 70%: lanes alone filled 82% of it, and its east end over 100%.
      - serious
      - The lane array fills an H of the band and both column gaps, with a density table per region.
-     - placement run with the per-region density and congestion report (run record in the runs folder)
+     - placement run place-8 with the per-region density and congestion report (record *Placement by region*)
    * - DR-10
      - A ceiling of 210,000 cells allows 315,000 synthesized cells, more than one level of sign-off fits on this machine.
      - serious, not changed
      - Kept as a ceiling at twice the estimate. The sizing rule lowers ``LANES`` if synthesis gives more than 150,000 cells.
-     - cell count recorded at the first synthesis
+     - cell count recorded at the first synthesis (107,534, record *First synthesis and the lane count*)
    * - DR-11
      - Feedforward was 16 bits in one place and a 14-bit field in another, so a 16-bit write spilled into the control bits.
      - minor
@@ -84,7 +84,7 @@ has run yet.
      - The first 3000 x 2000 um die gave 62.8% on the stated cell area, and back-to-back rows had no spacing.
      - minor
      - First die 3030 x 2020 um with rows 10 um apart. The outline is set at RTL freeze.
-     - floorplan check script
+     - floorplan check script (``make check-floorplan``), which a flipped macro fails
    * - DR-14
      - An asynchronous ``rst_n`` inside the macro's hold window could corrupt another word during a write.
      - minor
@@ -117,4 +117,5 @@ has run yet.
      - Scan capture had no timed mode, so hold between the cfg and clk registers, both on ``test_clk``, was never checked.
      - serious
      - A capture mode (``test_mode`` 1, ``scan_en`` 0) with its own constraint file, closed at the slow and fast corners.
-     - capture-mode timing at placement (planned for sign-off in every mode)
+     - capture-mode timing at placement, run place-8 (setup +16.8 ns, hold +0.244 ns slow and +0.070 ns fast, ideal clocks);
+       sign-off's timing in capture mode after routing is still open

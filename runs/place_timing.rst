@@ -128,6 +128,52 @@ tree. Neither was placed, because the run limit was reached.
 Note that the result of a placement depends strongly on the synthesis estimate of the worst path, since synthesis slows every
 other path down to it. Any half-cycle path that carries logic before a falling-edge register costs slack on the whole datapath.
 
+Runs 5 and 6
+============
+
+Run 5 took the read-back select into the wrappers: each wrapper registers its select bit and the half, and offers the selected
+32 bits, so the sequencer collects a plain OR of 20 words and registers it. The read-back paths met. One endpoint failed, at
+-1.043 ns, inside feedforward wrapper 6: a single expected-pattern register drove the 32 compare gates of the BIST, which are
+spread over the 784 um width of the macro's read-data pins, through a chain of small buffers and a NAND3 with 0.2 pF of wire.
+
+::
+
+   Startpoint: gen_ff[6].u_ff.bist_expected[1]$_DFF_P_
+   Endpoint: gen_ff[6].u_ff.bist_fail$_DFFE_PP0P_
+        5    0.227    1.432    1.464    2.541 ^ fanout17366/X (sg13g2_buf_1)
+        1    0.202    2.812    3.063    5.604 v _124249_/Y (sg13g2_nand3_1)
+                                        -1.043   slack (VIOLATED)
+
+Run 6 compares the word in four quarters, each with its own copy of the pattern and its own mismatch register, and ORs the
+four into the fail flag a cycle later; ``bist_done`` waits one more cycle. The worst slack is now -0.199 ns on a single
+endpoint, the read data of feedforward memory 6 into its output register (the macro's 6.4 ns access time plus the wire to a
+register that placement put 30 um away). With the func constraints alone the worst slack is -0.009 ns, and hold is +0.244 ns
+at the slow corner and +0.070 ns at the fast one (``make modes``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ns)
+     - TNS (ns)
+     - cells placed
+     - utilization
+   * - 5
+     - read-back select in the wrappers
+     - -1.043
+     - -1.043
+     - 114,518
+     - 58.09%
+   * - 6
+     - BIST compare in quarters
+     - -0.199
+     - -0.199
+     - 115,697
+     - 59.14%
+
+The runs in this record are place-3 to place-8 of the run table.
+
 Verification
 ============
 
@@ -143,6 +189,4 @@ rises no earlier than one cycle after the last comparison. The project testbench
 its runs on the final RTL.
 
 Not checked: the falling-edge registers after routing, the fast corner, the test modes, gate-level simulation and equivalence.
-A reset within a write was only covered by the testbench's sweep. The specification's Memories section still describes the
-reset as a data input of the enable registers, *Yellowtail-IFB interface* still says that a macro write takes one cycle, and
-the constraints description still has the resets reach the falling-edge registers directly in the test modes.
+A reset within a write was only covered by the testbench's sweep.

@@ -20,6 +20,11 @@ sdc = ["constraints/ifb_shift.sdc"]
 name = "bist"
 sdc = ["constraints/ifb_bist.sdc"]
 
+# scan capture: both clock domains on test_clk, so the paths between them are timed
+[[mode]]
+name = "capture"
+sdc = ["constraints/ifb_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,82 @@
+Runs
+####
+
+Each row is one run of the flow or of sign-off that decided something. Timing is at the slow corner with 5% derates, ideal clocks
+and the flow's constraints (all three clocks, test controls free). Overflow counts the global router's overflowing gcell layers at
+placement (centre band, column gaps, channels). No run has been routed yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - cells (synth / placed)
+     - utilization
+     - record
+   * - synth-1
+     - synthesis
+     - -12.3 (estimate)
+     -
+     -
+     -
+     - 107,534
+     -
+     - synth_first.rst
+   * - place-1
+     - placement
+     - -0.974
+     - -28.63
+     - +0.246
+     - 4060 / 370 / 3717
+     - 108,000 / 124,164
+     - 66.5%
+     - place_timing.rst
+   * - place-2
+     - placement
+     - -0.490
+     - -7.103
+     - +0.285
+     - 1491 / 267 / 3196
+     - 104,280 / 118,060
+     - 62.8%
+     - place_timing.rst
+   * - place-3 to place-6
+     - placement
+     - -0.415 to -4.077
+     - -0.88 to -116.9
+     - +0.245 or better
+     -
+     - 114,596 to 115,482 placed
+     - 57.7 to 58.2%
+     - place_timing.rst
+   * - place-7
+     - placement
+     - -1.043
+     - -1.043
+     - +0.266
+     - 551 / 23 / 1523
+     - 114,518 placed
+     - 58.1%
+     - place_timing.rst
+   * - place-8
+     - placement
+     - -0.199
+     - -0.199
+     - +0.244
+     - 93 / 49 / 356
+     - 101,766 / 115,697
+     - 59.1%
+     - place_timing.rst, place_regions.rst
+   * - early-1
+     - sign-off ``--early`` on place-8
+     - sdc, constrained, exceptions pass in func, shift and bist
+     -
+     -
+     -
+     -
+     -
+     - place_regions.rst
