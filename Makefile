@@ -12,6 +12,9 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 FLOW_DIR := flow
 
 # Kit, read in place at run time
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # The layout views are the flow platform's, which sign-off reads too; its technology LEF names the top via rules differently

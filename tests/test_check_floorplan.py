@@ -9,7 +9,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 
 
 def run_check(def_file):
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = [
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
@@ -22,6 +22,17 @@ def run_check(def_file):
         command += ["--lef", lef]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
+
+
+def test_placed_case_passes():
+    code, output = run_check(os.path.join(CASES, "ifb_placed.def"))
+    assert code == 0, output
+
+
+def test_flipped_case_fails():
+    code, output = run_check(os.path.join(CASES, "ifb_flipped.def"))
+    assert code == 1, output
+    assert "FAIL gain1 in row N3 is FS, expected N" in output
 
 
 def main():
