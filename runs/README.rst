@@ -79,4 +79,31 @@ placement (centre band, column gaps, channels). No run has been routed yet, so t
      -
      -
      -
-     - place_regions.rst
+     - signoff_function.rst
+   * - early-2
+     - sign-off ``--early`` on place-8, capture mode added
+     - sdc fails on the capture mode's test_clk entry (pending)
+     -
+     -
+     -
+     -
+     -
+     - signoff_function.rst
+   * - mutants-1, mutants-2
+     - sign-off mutants
+     - 24 of 30, then 26 of 30 (all); 16 of 20 (control)
+     -
+     -
+     -
+     -
+     -
+     - signoff_function.rst
+   * - bench-final
+     - sign-off lock, design and bench on the RTL
+     - all 8 runs pass; latency 25, interval 55, 512 bunches
+     -
+     -
+     -
+     -
+     -
+     - signoff_function.rst
