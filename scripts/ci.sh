@@ -45,6 +45,7 @@ signoff_early() {
 step "reference model self-test" python3 -m pytest -q model
 step "project script tests" python3 -m pytest -q tests
 step "sign-off lock, design, bench, mutants" signoff_only build/signoff-function "lock,design,bench,mutants"
+step "16-lane workload" make bench-lanes16
 step "flow to placement" make place
 step "floorplan and scan targets" make check-floorplan
 step "sign-off early on the placed layout" signoff_early
