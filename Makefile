@@ -78,7 +78,7 @@ picture: $(REPORTS_DIR)/3_place.png
 check-floorplan: $(RESULTS_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --lef $(TECH_LEF) \
 	  --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --halo $(MACRO_HALO) \
-	  --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+	  --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) --max-utilization 62 --expect-scan
 
 test:
 	python3 tests/test_check_floorplan.py

@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--halo", type=float, required=True, help="macro halo of the flow, um")
     parser.add_argument("--routing-layers", required=True, help="the flow's signal layers, as Metal1-Metal5")
+    parser.add_argument("--max-utilization", type=float, help="utilization target, percent")
+    parser.add_argument("--expect-scan", action="store_true", help="every register must be a scan flop")
     args = parser.parse_args()
     check = Check()
 
@@ -312,8 +314,19 @@ def main():
     # Utilization
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values()) / um / um
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / um / um
-    print(f"utilization {100.0 * cell_area / (core_area - macro_area):.2f}% "
+    utilization = 100.0 * cell_area / (core_area - macro_area)
+    print(f"utilization {utilization:.2f}% "
           f"(cells {cell_area:.0f} um2 over core {core_area:.0f} less macros {macro_area:.0f} um2)")
+    if args.max_utilization is not None:
+        check.expect(utilization <= args.max_utilization,
+                     f"utilization {utilization:.2f}% within {args.max_utilization:.0f}%")
+
+    # Scan flops in place of every register
+    if args.expect_scan:
+        scan = [entry for entry in components if re.match(r"sg13g2_sdfrbp", entry["master"])]
+        plain = [entry["name"] for entry in components if re.match(r"sg13g2_dfrbp", entry["master"])]
+        check.expect(bool(scan) and not plain,
+                     f"{len(scan)} scan flops and {len(plain)} registers without scan, such as {plain[:3]}")
 
     print(f"{check.failures} failure(s)")
     return 1 if check.failures else 0
