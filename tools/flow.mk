@@ -1,8 +1,10 @@
-# Rules that run the tools: gatesyn for synthesis, laypnr for floorplan and placement, openroad for pictures
+# Rules that run the tools: gatesyn for synthesis, laypnr for floorplan, placement, clock tree and global routing,
+# openroad for pictures
 
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 PICTURE_TOOL := openroad
+LAYOUT_SETTINGS := tools/laypnr_settings.tcl
 
 FORCE:
 .PHONY: FORCE
@@ -30,6 +32,20 @@ $(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.odb FORCE | $(STAMP_DIR)
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/regions.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
+$(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_place.odb FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+	  $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(LAYOUT_SETTINGS) \
+	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+
+$(STAMP_DIR)/groute.hash: $(RESULTS_DIR)/4_cts.odb FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS)" \
+	  $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl $(LAYOUT_SETTINGS) \
+	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+
 # Synthesis
 $(RESULTS_DIR)/1_synth.v: $(STAMP_DIR)/synth.hash | $(REPORTS_DIR) $(LOG_DIR)
 	@echo "synth: $(SYNTH_TOOL), $(NUM_THREADS) threads, LANES=$(LANES)"
@@ -55,6 +71,25 @@ $(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.hash | $(REPORTS_DIR) $(LOG_DIR)
 	  || (tail -20 $(LOG_DIR)/3_place.log; exit 1)
 	@cat $(LOG_DIR)/3_place.time
 $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/3_place.odb
+
+# Clock tree, timing repair and legalization
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "cts: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) /usr/bin/time -f "cts wall %e s, peak %M KB" -o $(LOG_DIR)/4_cts.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/4_cts.log; exit 1)
+	@cat $(LOG_DIR)/4_cts.time
+	@cat $(REPORTS_DIR)/cts_summary.txt
+$(RESULTS_DIR)/4_cts.def: $(RESULTS_DIR)/4_cts.odb
+
+# Global routing
+$(RESULTS_DIR)/5_groute.odb: $(STAMP_DIR)/groute.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "groute: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) /usr/bin/time -f "groute wall %e s, peak %M KB" -o $(LOG_DIR)/5_groute.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/groute.tcl > $(LOG_DIR)/5_groute.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/5_groute.log; exit 1)
+	@cat $(LOG_DIR)/5_groute.time
+	@cat $(REPORTS_DIR)/groute_summary.txt
 
 # Picture of the placement, from the DEF since openroad cannot read the layout tool's database
 $(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def
