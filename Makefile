@@ -53,18 +53,25 @@ PLACE_DENSITY ?= 0.78
 GPL_TIMING_DRIVEN ?= 1
 GPL_ROUTABILITY_DRIVEN ?= 1
 
+# Clock tree, with the library's fanout limit of 8 at the leaves
+CTS_CLUSTER_SIZE := 8
+CTS_MAX_SKEW ?= 0.15
+HOLD_SLACK_MARGIN ?= 0.1
+
 # Routing
 ROUTING_LAYER_ADJUSTMENT := 0.3
+GRT_CONGESTION_ITERATIONS ?= 30
 
 export DESIGN_NAME LANES NUM_THREADS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR PLATFORM_DIR
 export TECH_LEF SC_LEF SLOW_LIB_FILES ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS DONT_USE_CELLS
 export RTL_FILES SDC_FILE SDC_READ_DIR SYNTH_EFFORT
 export DIE_AREA CORE_AREA PLACE_SITE MACRO_HALO IO_PLACER_H IO_PLACER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
-export ROUTING_LAYER_ADJUSTMENT
+export CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN
+export ROUTING_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS
 export OMP_NUM_THREADS := $(NUM_THREADS)
 
-.PHONY: all synth floorplan place picture check-floorplan test clean
+.PHONY: all synth floorplan place cts groute picture check-floorplan test clean
 all: place
 
 include tools/flow.mk
@@ -73,6 +80,8 @@ include tools/sim.mk
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+groute: $(RESULTS_DIR)/5_groute.odb
 picture: $(REPORTS_DIR)/3_place.png
 
 check-floorplan: $(RESULTS_DIR)/3_place.def

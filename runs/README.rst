@@ -107,3 +107,21 @@ placement (centre band, column gaps, channels). No run has been routed yet, so t
      -
      -
      - signoff_function.rst
+   * - cts-1
+     - clock tree and repair on place-8
+     - +0.105
+     - 0.000
+     - +0.100
+     -
+     -
+     -
+     - cts_groute_trial.rst
+   * - groute-1
+     - global routing on cts-1
+     - -0.264
+     - -1.164
+     - -0.027
+     - 204 / 47 / 383
+     -
+     -
+     - cts_groute_trial.rst
