@@ -29,7 +29,7 @@ $(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
 	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(ROUTING_LAYER_ADJUSTMENT) $(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
-	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/regions.tcl \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/floorplan_regions.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
 $(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_place.odb FORCE | $(STAMP_DIR)
@@ -43,7 +43,7 @@ $(STAMP_DIR)/groute.hash: $(RESULTS_DIR)/4_cts.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
 	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
-	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl $(LAYOUT_SETTINGS) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/floorplan_regions.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis
