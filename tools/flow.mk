@@ -32,16 +32,22 @@ $(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.odb FORCE | $(STAMP_DIR)
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/floorplan_regions.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
-$(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_place.odb FORCE | $(STAMP_DIR)
-	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+$(STAMP_DIR)/scan.hash: $(RESULTS_DIR)/3_place.odb FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ --value "$(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
-	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(LAYOUT_SETTINGS) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_stitch.tcl \
+	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+
+$(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_scan.odb FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+	  $(RESULTS_DIR)/3_scan.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_sram_clock.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
 $(STAMP_DIR)/groute.hash: $(RESULTS_DIR)/4_cts.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) $(GRT_CONGESTION_ITERATIONS) $(DONT_USE_CELLS)" \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(GRT_REPAIR) $(GRT_SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/floorplan_regions.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
@@ -72,6 +78,16 @@ $(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.hash | $(REPORTS_DIR) $(LOG_DIR)
 	@cat $(LOG_DIR)/3_place.time
 $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/3_place.odb
 
+# Scan chains by placement
+$(RESULTS_DIR)/3_scan.odb: $(STAMP_DIR)/scan.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "scan: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
+	/usr/bin/time -f "scan wall %e s, peak %M KB" -o $(LOG_DIR)/3_scan.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/scan.tcl > $(LOG_DIR)/3_scan.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/3_scan.log; exit 1)
+	@cat $(LOG_DIR)/3_scan.time
+	@grep '^SCAN: chain' $(LOG_DIR)/3_scan.log
+$(RESULTS_DIR)/3_scan.def $(RESULTS_DIR)/3_scan.v $(RESULTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/3_scan.odb
+
 # Clock tree, timing repair and legalization
 $(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash | $(REPORTS_DIR) $(LOG_DIR)
 	@echo "cts: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
@@ -96,3 +112,35 @@ $(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def
 	PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/3_picture.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/3_picture.log; exit 1)
+
+$(STAMP_DIR)/route.hash: $(RESULTS_DIR)/5_groute.odb FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DROUTE_END_ITER) $(DONT_USE_CELLS)" \
+	  $(RESULTS_DIR)/5_groute.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(LAYOUT_SETTINGS) \
+	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+
+$(STAMP_DIR)/final.hash: $(RESULTS_DIR)/$(FINAL_SOURCE).odb FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ --value "$(FINAL_SOURCE) $(FILL_CELLS)" \
+	  $(RESULTS_DIR)/$(FINAL_SOURCE).odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl \
+	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+
+# Detailed routing
+$(RESULTS_DIR)/6_route.odb: $(STAMP_DIR)/route.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "route: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) /usr/bin/time -f "route wall %e s, peak %M KB" -o $(LOG_DIR)/6_route.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/route.tcl > $(LOG_DIR)/6_route.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/6_route.log; exit 1)
+	@cat $(LOG_DIR)/6_route.time
+	@cat $(REPORTS_DIR)/route_summary.txt
+
+# Fill and final views
+$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "final: $(LAYOUT_TOOL), $(NUM_THREADS) threads, from $(FINAL_SOURCE)"
+	/usr/bin/time -f "final wall %e s, peak %M KB" -o $(LOG_DIR)/6_final.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/final.tcl > $(LOG_DIR)/6_final.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
+	@cat $(LOG_DIR)/6_final.time
+	@cat $(REPORTS_DIR)/final_summary.txt
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
