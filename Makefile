@@ -55,23 +55,34 @@ GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Clock tree, with the library's fanout limit of 8 at the leaves
 CTS_CLUSTER_SIZE := 8
-CTS_MAX_SKEW ?= 0.15
+CTS_MAX_SKEW ?= 0.28
+SETUP_SLACK_MARGIN ?= 0.3
 HOLD_SLACK_MARGIN ?= 0.1
 
-# Routing
+# Routing: share of each layer's tracks that global routing keeps back for the router
 ROUTING_LAYER_ADJUSTMENT := 0.3
+ROUTING_LAYER_ADJUSTMENTS ?= Metal1 0.15 Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15
 GRT_CONGESTION_ITERATIONS ?= 30
+GRT_REPAIR ?= 1
+GRT_SETUP_SLACK_MARGIN ?= 0.05
 
 export DESIGN_NAME LANES NUM_THREADS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR PLATFORM_DIR
 export TECH_LEF SC_LEF SLOW_LIB_FILES ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS DONT_USE_CELLS
 export RTL_FILES SDC_FILE SDC_READ_DIR SYNTH_EFFORT
 export DIE_AREA CORE_AREA PLACE_SITE MACRO_HALO IO_PLACER_H IO_PLACER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
-export CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN
-export ROUTING_LAYER_ADJUSTMENT GRT_CONGESTION_ITERATIONS
+export CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+DROUTE_END_ITER ?= 64
+
+# Final views: filler cells only, from the routed or the repaired database
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+FINAL_SOURCE ?= 6_route
+
+export DROUTE_END_ITER FILL_CELLS FINAL_SOURCE
+export ROUTING_LAYER_ADJUSTMENT ROUTING_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_REPAIR GRT_SETUP_SLACK_MARGIN
 export OMP_NUM_THREADS := $(NUM_THREADS)
 
-.PHONY: all synth floorplan place cts groute picture check-floorplan test clean
+.PHONY: all synth floorplan place scan cts groute route final gds picture check-floorplan test clean
 all: place
 
 include tools/flow.mk
@@ -80,8 +91,12 @@ include tools/sim.mk
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
+scan: $(RESULTS_DIR)/3_scan.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 groute: $(RESULTS_DIR)/5_groute.odb
+route: $(RESULTS_DIR)/6_route.odb
+final: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
 picture: $(REPORTS_DIR)/3_place.png
 
 check-floorplan: $(RESULTS_DIR)/3_place.def
@@ -91,6 +106,13 @@ check-floorplan: $(RESULTS_DIR)/3_place.def
 
 test:
 	python3 tests/test_check_floorplan.py
+	python3 tests/test_check_scan_chains.py
+
+# Scan chains of the final layout, traced from its DEF
+.PHONY: check-scan
+check-scan: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/scan_chains.txt
+	python3 scripts/check_scan_chains.py --def $(RESULTS_DIR)/6_final.def --lef $(SC_LEF) \
+	  $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --chains $(RESULTS_DIR)/scan_chains.txt
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -126,3 +148,28 @@ doc-picture: $(RESULTS_DIR)/3_place.def
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# GDS: the routed DEF merged with the cells' and macros' layouts by KLayout. The technology file is written next
+# to the DEF, since its LEF paths count from the DEF's folder.
+PYTHON_EXE ?= python3
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(RESULTS_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(RESULTS_DIR) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/klayout.lyt $(GDS_FILES)
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(RESULTS_DIR)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_gds.log; exit 1)
+	@grep -iE "error|warning" $(LOG_DIR)/6_gds.log | head -20 || true
+
+# Settings as shell assignments, for running one stage by hand
+.PHONY: print-env
+print-env:
+	@$(foreach name,PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB_FILES ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS DONT_USE_CELLS \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN GRT_CONGESTION_ITERATIONS GRT_REPAIR \
+	  GRT_SETUP_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT DROUTE_END_ITER FILL_CELLS CTS_CLUSTER_SIZE CTS_MAX_SKEW,echo "export $(name)='$($(name))';";)

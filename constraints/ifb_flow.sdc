@@ -16,10 +16,12 @@ source constraints/ports_cfg.tcl
 source constraints/ports_test.tcl
 source constraints/ports_scan.tcl
 
-# Time scan_en against test_clk, so that its tree to the scan flops and clock gates is built and repaired.
-set outside [at_mean_arrival test_clk]
-set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+# Leave scan_en untimed in the flow. Every mode that sign-off times holds it by case analysis, its buffer tree is built
+# where the chains are stitched, and from the rising edge of test_clk it could never reach the falling-edge flops in time.
+set_false_path -from [get_ports scan_en]
+# Time the scan inputs on test_clk only. They reach nothing but scan data pins, which a flop takes only while scan_en is
+# high, and then every register runs on test_clk.
+set_false_path -from [get_ports scan_in*] -to [get_clocks {clk cfg_clk}]
 
 source constraints/resets.tcl
 source constraints/crossings.tcl

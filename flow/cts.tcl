@@ -5,7 +5,7 @@ set_thread_count $::env(NUM_THREADS)
 
 # Load the placement at the slow corner
 read_libraries
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/3_scan.odb
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -57,6 +57,11 @@ puts "CTS: [llength $clock_cells] clock gates and muxes"
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
 report_cts -out_file $reports/cts_tree.rpt
 
+# Clock the SRAMs ahead of their read data registers, and keep the taps through the repairs
+source $::env(FLOW_DIR)/cts_sram_clock.tcl
+detailed_placement
+set_dont_touch [get_cells sram_clock_tap_*]
+
 # Budget the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
@@ -66,7 +71,7 @@ estimate_parasitics -placement
 record_slack tree
 
 # Repair setup, then hold with a margin for the SRAM inputs
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -24,12 +24,27 @@ set_timing_derate -late 1.05 -net_delay
 # Route the signals on Metal1 to Metal5. The round limit stops a route that does not converge.
 set reports $::env(REPORTS_DIR)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set routed [expr {![catch {global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -early_end 1 \
   -congestion_report_file $reports/groute_congestion.rpt} message]}]
 if {!$routed} {
   puts "GROUTE: global routing failed: $message"
   write_db $::env(RESULTS_DIR)/5_groute_failed.odb
+}
+
+# Repair setup and hold on the global routes, and route the changed nets again
+estimate_parasitics -global_routing
+puts [format "GROUTE: before repair setup %.3f ns, tns %.3f ns, hold %.3f ns" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+if {$routed && $::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
 }
 
 # Wire length by layer

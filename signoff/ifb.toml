@@ -36,3 +36,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_out is driven low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, where a chain passes from a rising-edge flop to a falling-edge one or from the clk side to the cfg_clk side of the test clock muxes; transparent while the launching clock is low"

@@ -1,0 +1,55 @@
+# Detailed routing of ifb
+
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count $::env(NUM_THREADS)
+
+# Load the global routes at the slow corner
+read_libraries
+read_db $::env(RESULTS_DIR)/5_groute.odb
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Route on the tracks, repairing antennas on the way
+set reports $::env(REPORTS_DIR)
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+# Count what the router left
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set handle [open $reports/route_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set summary [open $reports/route_summary.txt w]
+puts $summary "router_violations $violations"
+puts $summary "unrouted_nets $unrouted"
+close $summary
+puts "ROUTE: $violations router violations, $unrouted unrouted nets"
+
+write_db $::env(RESULTS_DIR)/6_route.odb
