@@ -82,3 +82,115 @@ bench-lanes16:
 	else \
 	  echo "lanes16: FAIL (lanes $$lanes, bunches $$bunches, interval $$interval, latency $$latency, $$verdict)"; exit 1; \
 	fi
+
+# Scan flush and shift activity on a stitched netlist, four-state reset runs
+
+KIT_VERILOG_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_CELL_FILES := $(KIT_VERILOG_DIR)/sg13g2_stdcell.v $(KIT_VERILOG_DIR)/sg13g2_udp.v
+GATE_OPTIONS := --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads 1 --build-threads $(SIM_THREADS)
+
+NETLIST ?= build/ifb/3_scan.v
+CHAINS ?= $(dir $(NETLIST))scan_chains.txt
+TOP ?= ifb
+SCAN_DIR := build/scan-sim
+SCAN_SEED ?= 1
+SCAN_BROKEN_CHAIN ?= 0
+SCAN_WINDOW_CYCLES ?= 1000
+SCAN_SIM = poppy sim --top scan_flush_tb $(GATE_OPTIONS) --cache $(SCAN_DIR)/cache $(KIT_CELL_FILES) $(SIM_SRAM_FILES)
+SCAN_PROGRESS := grep --line-buffered -E '^(scan flush|chain|SCAN|ERROR)'
+
+RESET_DIR := build/reset-sim
+RESET_NETLIST ?= build/ifb/1_synth.v
+RESET_RTL_FILES = $(SIM_SRAM_FILES) sim/kit_cells.sv $(SIM_RTL_FILES)
+RESET_RTL_OPTIONS := --timescale 1ns/1ps -DFUNCTIONAL --threads 1 --build-threads $(SIM_THREADS)
+RESET_PROGRESS := grep --line-buffered -E '^(reset|RESET|ERROR)'
+
+.PHONY: scan-flush scan-flush-broken scan-activity scan-flush-small reset-rtl reset-netlist reset-broken
+
+# shift a random pattern through every chain and compare each bit F cycles later
+scan-flush:
+	@test -d "$(SIM_SRAM_DIR)" -a -f "$(KIT_VERILOG_DIR)/sg13g2_stdcell.v" || { echo "scan-flush: missing kit models"; exit 1; }
+	@mkdir -p $(SCAN_DIR)/flush
+	python3 scripts/scan_flush_gen.py --netlist $(NETLIST) --chains $(CHAINS) --top $(TOP) --out $(SCAN_DIR)/flush
+	@start=$$(date +%s); \
+	{ $(SCAN_SIM) $(NETLIST) $(SCAN_DIR)/flush/scan_flush_dut.sv sim/scan/scan_flush_tb.sv +seed=$(SCAN_SEED); \
+	  echo $$? > $(SCAN_DIR)/flush/exit_code; } 2>&1 | tee $(SCAN_DIR)/flush/sim.log | $(SCAN_PROGRESS); \
+	verdict=$$(grep -E '^SCAN FLUSH (PASS|FAIL)' $(SCAN_DIR)/flush/sim.log | tail -1); \
+	echo "scan-flush: $(NETLIST), $$(( $$(date +%s) - start )) s, log $(SCAN_DIR)/flush/sim.log"; \
+	case "$$verdict" in "SCAN FLUSH PASS"*) ;; *) echo "scan-flush: FAIL"; exit 1;; esac; \
+	[ "$$(cat $(SCAN_DIR)/flush/exit_code)" = 0 ] || { echo "scan-flush: FAIL (simulator exit code)"; exit 1; }; \
+	echo "scan-flush: PASS"
+
+# the same run on a copy with one scan data pin tied low, which must fail on that chain alone
+scan-flush-broken:
+	@mkdir -p $(SCAN_DIR)/broken
+	python3 scripts/scan_flush_gen.py --netlist $(NETLIST) --chains $(CHAINS) --top $(TOP) --out $(SCAN_DIR)/broken \
+	  --break-chain $(SCAN_BROKEN_CHAIN)
+	@start=$$(date +%s); \
+	{ $(SCAN_SIM) $(SCAN_DIR)/broken/netlist_broken.v $(SCAN_DIR)/broken/scan_flush_dut.sv sim/scan/scan_flush_tb.sv \
+	    +seed=$(SCAN_SEED); echo $$? > $(SCAN_DIR)/broken/exit_code; } 2>&1 \
+	  | tee $(SCAN_DIR)/broken/sim.log | $(SCAN_PROGRESS); \
+	log=$(SCAN_DIR)/broken/sim.log; \
+	verdict=$$(grep -E '^SCAN FLUSH (PASS|FAIL)' $$log | tail -1); \
+	failing=$$(grep -E '^chain [0-9]+: .* FAIL$$' $$log | cut -d: -f1 | sed 's/^chain //' | paste -sd ' '); \
+	echo "scan-flush-broken: $$(( $$(date +%s) - start )) s, failing chains: $${failing:-none}, log $$log"; \
+	case "$$verdict" in "SCAN FLUSH FAIL"*) ;; *) echo "scan-flush-broken: FAIL (the cut chain was not found)"; exit 1;; esac; \
+	[ "$$(cat $(SCAN_DIR)/broken/exit_code)" != 0 ] || { echo "scan-flush-broken: FAIL (simulator exit code 0)"; exit 1; }; \
+	[ "$$failing" = "$(SCAN_BROKEN_CHAIN)" ] || { echo "scan-flush-broken: FAIL (expected chain $(SCAN_BROKEN_CHAIN) alone)"; exit 1; }; \
+	echo "scan-flush-broken: PASS (chain $(SCAN_BROKEN_CHAIN) fails as expected)"
+
+# switching activity of the whole netlist over a window of shifting after the chains are full
+scan-activity:
+	@mkdir -p $(SCAN_DIR)/activity
+	python3 scripts/scan_flush_gen.py --netlist $(NETLIST) --chains $(CHAINS) --top $(TOP) --out $(SCAN_DIR)/activity
+	@start=$$(date +%s); dir=$(SCAN_DIR)/activity; \
+	from=$$(sed -n 's/^SCAN_WINDOW_FROM_PS := //p' $$dir/window.mk); \
+	period=$$(sed -n 's/^SCAN_PERIOD_PS := //p' $$dir/window.mk); \
+	[ -n "$$from" ] && [ -n "$$period" ] || { echo "scan-activity: no window in $$dir/window.mk"; exit 1; }; \
+	rm -f $$dir/shift.saif; \
+	{ $(SCAN_SIM) $(NETLIST) $$dir/scan_flush_dut.sv sim/scan/scan_flush_tb.sv +seed=$(SCAN_SEED) \
+	    +window_cycles=$(SCAN_WINDOW_CYCLES) --activity $$dir/shift.saif --activity-from $$from \
+	    --activity-scope scan_flush_tb.dut.top; echo $$? > $$dir/exit_code; } 2>&1 | tee $$dir/sim.log | $(SCAN_PROGRESS); \
+	verdict=$$(grep -E '^SCAN FLUSH (PASS|FAIL)' $$dir/sim.log | tail -1); \
+	duration=$$(sed -n 's/^(DURATION \([0-9]*\))/\1/p' $$dir/shift.saif 2>/dev/null); \
+	timescale=$$(sed -n 's/^(TIMESCALE \(.*\))/\1/p' $$dir/shift.saif 2>/dev/null); \
+	echo "scan-activity: $$(( $$(date +%s) - start )) s, window $$(( from / 1000 )) ns to" \
+	  "$$(( (from + $(SCAN_WINDOW_CYCLES) * period) / 1000 )) ns ($(SCAN_WINDOW_CYCLES) cycles)"; \
+	case "$$verdict" in "SCAN FLUSH PASS"*) ;; *) echo "scan-activity: FAIL (flush)"; exit 1;; esac; \
+	[ "$$(cat $$dir/exit_code)" = 0 ] || { echo "scan-activity: FAIL (simulator exit code)"; exit 1; }; \
+	[ "$$timescale" = "1 ps" ] && [ "$$duration" = "$$(( $(SCAN_WINDOW_CYCLES) * period ))" ] \
+	  || { echo "scan-activity: FAIL (activity file has duration '$$duration' in '$$timescale')"; exit 1; }
+	python3 scripts/saif_pins.py --saif $(SCAN_DIR)/activity/shift.saif --scope scan_flush_tb/dut/top \
+	  --netlist $(NETLIST) --top $(TOP) --out $(SCAN_DIR)/activity/shift_pins.saif
+	@echo "scan-activity: PASS, $(SCAN_DIR)/activity/shift_pins.saif (cell pins), scope scan_flush_tb/dut/top"
+
+# the flush on the small stitched netlist kept with the testbench
+scan-flush-small:
+	$(MAKE) -f tools/sim.mk scan-flush NETLIST=sim/scan/scan_small.v CHAINS=sim/scan/scan_small_chains.txt TOP=scan_small \
+	  SCAN_DIR=$(SCAN_DIR)/small
+	$(MAKE) -f tools/sim.mk scan-flush-broken NETLIST=sim/scan/scan_small.v CHAINS=sim/scan/scan_small_chains.txt \
+	  TOP=scan_small SCAN_DIR=$(SCAN_DIR)/small
+
+# reset from an unknown state: RTL, synthesized netlist, and a run without reset that must fail
+reset-rtl:
+	@$(call reset_run,rtl,$(RESET_RTL_FILES),$(RESET_RTL_OPTIONS),,PASS)
+
+reset-netlist:
+	@test -f $(RESET_NETLIST) || { echo "reset-netlist: missing $(RESET_NETLIST)"; exit 1; }
+	@$(call reset_run,netlist,$(KIT_CELL_FILES) $(SIM_SRAM_FILES) $(RESET_NETLIST),$(GATE_OPTIONS),,PASS)
+
+reset-broken:
+	@$(call reset_run,broken,$(RESET_RTL_FILES),$(RESET_RTL_OPTIONS),+skip_reset,FAIL)
+
+# $(1) run name, $(2) design files, $(3) options, $(4) plusargs, $(5) verdict that the target needs
+define reset_run
+mkdir -p $(RESET_DIR); start=$$(date +%s); log=$(RESET_DIR)/$(1).log; \
+{ poppy sim --top ifb_reset_tb $(3) --cache $(RESET_DIR)/cache-$(1) $(2) tb/ifb_reset_tb.sv $(4); \
+  echo $$? > $$log.exit; } 2>&1 | tee $$log | $(RESET_PROGRESS); \
+verdict=$$(grep -E '^RESET (PASS|FAIL)' $$log | tail -1); code=$$(cat $$log.exit); \
+echo "reset-$(1): $$(( $$(date +%s) - start )) s, log $$log"; \
+case "$(5):$$verdict:$$code" in \
+  PASS:"RESET PASS"*:0 | FAIL:"RESET FAIL"*:[1-9]*) echo "reset-$(1): PASS ($$verdict, as expected)";; \
+  *) echo "reset-$(1): FAIL ($$verdict, exit code $$code, expected RESET $(5))"; exit 1;; \
+esac
+endef
