@@ -76,13 +76,14 @@ DROUTE_END_ITER ?= 64
 
 # Final views: filler cells only, from the routed or the repaired database
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-FINAL_SOURCE ?= 6_route
+FINAL_SOURCE ?= 6_eco
+ECO_HOLD_SLACK_MARGIN ?= 0.1
 
-export DROUTE_END_ITER FILL_CELLS FINAL_SOURCE
+export DROUTE_END_ITER FILL_CELLS FINAL_SOURCE ECO_HOLD_SLACK_MARGIN
 export ROUTING_LAYER_ADJUSTMENT ROUTING_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_REPAIR GRT_SETUP_SLACK_MARGIN
 export OMP_NUM_THREADS := $(NUM_THREADS)
 
-.PHONY: all synth floorplan place scan cts groute route final gds picture check-floorplan test clean
+.PHONY: all synth floorplan place scan cts groute route eco final gds picture check-floorplan test clean
 all: place
 
 include tools/flow.mk
@@ -95,6 +96,7 @@ scan: $(RESULTS_DIR)/3_scan.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 groute: $(RESULTS_DIR)/5_groute.odb
 route: $(RESULTS_DIR)/6_route.odb
+eco: $(RESULTS_DIR)/6_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 picture: $(REPORTS_DIR)/3_place.png
@@ -117,25 +119,40 @@ check-scan: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/scan_chains.txt
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Placed timing in every mode at the slow and fast corners
+# Timing in every mode at the slow and fast corners: placed (modes) or routed and extracted (timing)
 STA_TOOL := openroad
 FAST_LIB_FILES := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 ADDITIONAL_FAST_LIBS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 MODES := func shift bist capture
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export FAST_LIB_FILES ADDITIONAL_FAST_LIBS RCX_RULES
 
-.PHONY: modes
-modes: $(RESULTS_DIR)/3_place.def
-	@rm -f $(REPORTS_DIR)/modes.txt
+# $(1) DEF, $(2) SPEF or nothing, $(3) report
+define mode_timing
+	@rm -f $(3)
 	@for mode in $(MODES); do \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)"; else libs="$(FAST_LIB_FILES) $(ADDITIONAL_FAST_LIBS)"; fi; \
-	    echo "timing $$mode at $$corner"; \
-	    STA_MODE=$$mode STA_CORNER=$$corner STA_LIB_FILES="$$libs" \
-	      $(STA_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/sta_modes.tcl > $(LOG_DIR)/modes_$${mode}_$$corner.log 2>&1 \
-	      || { tail -20 $(LOG_DIR)/modes_$${mode}_$$corner.log; exit 1; }; \
-	    grep '^MODE ' $(LOG_DIR)/modes_$${mode}_$$corner.log | tee -a $(REPORTS_DIR)/modes.txt; \
+	    log=$(LOG_DIR)/$(basename $(notdir $(3)))_$${mode}_$$corner.log; \
+	    STA_MODE=$$mode STA_CORNER=$$corner STA_LIB_FILES="$$libs" STA_DEF=$(1) $(if $(2),STA_SPEF=$(2)) \
+	      $(STA_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/sta_modes.tcl > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	    grep '^MODE ' $$log | tee -a $(3); \
 	  done; \
 	done
+endef
+
+.PHONY: modes timing
+modes: $(RESULTS_DIR)/3_place.def
+	$(call mode_timing,$(RESULTS_DIR)/3_place.def,,$(REPORTS_DIR)/modes.txt)
+
+timing: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
+	$(call mode_timing,$(RESULTS_DIR)/6_final.def,$(RESULTS_DIR)/6_final.spef,$(REPORTS_DIR)/final_modes.txt)
+
+# Extraction of a routed DEF with the kit's rules
+$(RESULTS_DIR)/%.spef: $(RESULTS_DIR)/%.def $(FLOW_DIR)/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(STA_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/extract.tcl \
+	  > $(LOG_DIR)/$*_extract.log 2>&1 || (tail -20 $(LOG_DIR)/$*_extract.log; exit 1)
 
 # Small layout picture for the README
 .PHONY: doc-picture

@@ -9,7 +9,7 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_rc_values
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
@@ -40,6 +40,7 @@ puts [format "GROUTE: before repair setup %.3f ns, tns %.3f ns, hold %.3f ns" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 if {$routed && $::env(GRT_REPAIR)} {
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $::env(GRT_SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement

@@ -7,7 +7,7 @@ set_thread_count $::env(NUM_THREADS)
 read_libraries
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_rc_values
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -9,7 +9,7 @@ read_db $::env(RESULTS_DIR)/5_groute.odb
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_rc_values
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
@@ -53,3 +53,4 @@ close $summary
 puts "ROUTE: $violations router violations, $unrouted unrouted nets"
 
 write_db $::env(RESULTS_DIR)/6_route.odb
+write_def $::env(RESULTS_DIR)/6_route.def

@@ -1,6 +1,6 @@
 # Placed timing in every mode
 
-# Read the corner's libraries and the placed layout
+# Read the corner's libraries and the layout, placed or routed
 set corner $::env(STA_CORNER)
 set mode $::env(STA_MODE)
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -9,11 +9,15 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 foreach lib [concat $::env(STA_LIB_FILES)] {
   read_liberty $lib
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+read_def $::env(STA_DEF)
 
-# Estimate wires from placement, as the placement step does
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Take extracted wires where there are some, else estimate them from placement as the placement step does
+if {[info exists ::env(STA_SPEF)]} {
+  read_spef $::env(STA_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Read the mode's constraints
 read_sdc constraints/ifb_$mode.sdc
@@ -25,3 +29,12 @@ set tns [sta::total_negative_slack -max]
 puts [format "MODE %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f" $mode $corner $setup $tns $hold]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
+
+# Insertion delay and skew of each clock in the mode
+if {[info exists ::env(STA_SPEF)]} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    report_clock_latency -clock $name -digits 3
+    report_clock_skew -clock $name -digits 3
+  }
+}

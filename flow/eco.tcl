@@ -1,0 +1,58 @@
+# Timing ECO of the routed ifb
+
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count $::env(NUM_THREADS)
+
+# Load the routed design at the slow and fast corners, with the wires extracted from its DEF
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_SLOW_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_FAST_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/6_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+set_propagated_clock [all_clocks]
+set_rc_values
+set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_spef -corner slow $::env(RESULTS_DIR)/6_route.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_route.spef
+
+set reports $::env(REPORTS_DIR)
+set summary [open $reports/eco_summary.txt w]
+proc record_slack {step} {
+  global summary
+  set line [format "%-8s setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f" $step \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  puts $summary $line
+  flush $summary
+  puts "ECO: $line"
+}
+record_slack routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_before.rpt
+
+# Repair limits, hold with a margin at both corners, and setup, then route the changed nets
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+record_slack repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_after.rpt
+close $summary
+
+write_db $::env(RESULTS_DIR)/6_eco.odb
