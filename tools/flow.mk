@@ -120,6 +120,13 @@ $(STAMP_DIR)/route.hash: $(RESULTS_DIR)/5_groute.odb FORCE | $(STAMP_DIR)
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
+$(STAMP_DIR)/eco.hash: $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.spef FORCE | $(STAMP_DIR)
+	@python3 scripts/content_stamp.py $@ \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DROUTE_END_ITER) $(ECO_HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+	  $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.spef $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(LAYOUT_SETTINGS) \
+	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS) $(FAST_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+
 $(STAMP_DIR)/final.hash: $(RESULTS_DIR)/$(FINAL_SOURCE).odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ --value "$(FINAL_SOURCE) $(FILL_CELLS)" \
 	  $(RESULTS_DIR)/$(FINAL_SOURCE).odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
@@ -135,6 +142,15 @@ $(RESULTS_DIR)/6_route.odb: $(STAMP_DIR)/route.hash | $(REPORTS_DIR) $(LOG_DIR)
 	@cat $(LOG_DIR)/6_route.time
 	@cat $(REPORTS_DIR)/route_summary.txt
 
+# Timing ECO on the extracted routes
+$(RESULTS_DIR)/6_eco.odb: $(STAMP_DIR)/eco.hash | $(REPORTS_DIR) $(LOG_DIR)
+	@echo "eco: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) /usr/bin/time -f "eco wall %e s, peak %M KB" -o $(LOG_DIR)/6_eco.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/6_eco.log; exit 1)
+	@cat $(LOG_DIR)/6_eco.time
+	@cat $(REPORTS_DIR)/eco_summary.txt
+
 # Fill and final views
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final.hash | $(REPORTS_DIR) $(LOG_DIR)
 	@echo "final: $(LAYOUT_TOOL), $(NUM_THREADS) threads, from $(FINAL_SOURCE)"
@@ -142,5 +158,5 @@ $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final.hash | $(REPORTS_DIR) $(LOG_DIR)
 	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/final.tcl > $(LOG_DIR)/6_final.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
 	@cat $(LOG_DIR)/6_final.time
-	@cat $(REPORTS_DIR)/final_summary.txt
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
+$(RESULTS_DIR)/6_route.def: $(RESULTS_DIR)/6_route.odb
