@@ -30,11 +30,36 @@ puts [format "MODE %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f" $
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
-# Insertion delay and skew of each clock in the mode
+# Insertion delay of each clock in the mode, with the spread over its registers
 if {[info exists ::env(STA_SPEF)]} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    report_clock_latency -clock $name -digits 3
-    report_clock_skew -clock $name -digits 3
+    if {[catch {report_clock_latency -clock $name -digits 3} message]} {
+      puts "MODE $mode $corner no latency report for $name: $message"
+    }
+  }
+}
+
+# Clock of each SRAM against the clock of its read data registers, on the worst read path
+if {[info exists ::env(STA_SPEF)] && $mode eq "func"} {
+  set period [get_property [get_clocks clk] period]
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name [get_full_name $macro]
+    with_output_to_variable text {report_checks -path_delay max -from $macro -format full_clock_expanded -digits 3}
+    set macro_clock {}
+    set register_clock {}
+    foreach line [split $text \n] {
+      if {[regexp {^\s+\S+\s+(\S+)\s+\^ \S+/A_CLK } $line -> time]} {
+        set macro_clock $time
+      } elseif {[regexp {^\s+\S+\s+(\S+)\s+\^ \S+/CLK } $line -> time]} {
+        set register_clock [expr {$time - $period}]
+      }
+    }
+    if {$macro_clock eq {} || $register_clock eq {}} {
+      puts "SRAMCLOCK $corner $name unread"
+    } else {
+      puts [format "SRAMCLOCK %s %s macro %.3f register %.3f lead %.3f" $corner $name $macro_clock $register_clock \
+        [expr {$register_clock - $macro_clock}]]
+    }
   }
 }
