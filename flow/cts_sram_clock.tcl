@@ -65,7 +65,7 @@ foreach macro $macros {
     set tap_y [expr {[$outline yMax] + 10 * $dbu}]
   }
   set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$taps]
-  set tap_net [odb::dbNet_create $block sram_clock_$taps]
+  set tap_net [odb::dbNet_create $block sram_clock_${taps}_net]
   $tap setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $tap_y
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $source

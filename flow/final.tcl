@@ -15,7 +15,23 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Write the views before extraction
+# Refuse a net that shares its name with an instance, which a Verilog reader can't take
+set block [ord::get_db_block]
+set names [dict create]
+foreach inst [$block getInsts] {
+  dict set names [$inst getName] 1
+}
+set clashes {}
+foreach net [$block getNets] {
+  if {[dict exists $names [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "FINAL: [llength $clashes] nets share their names with instances, such as [lrange $clashes 0 4]"
+}
+
+# Write the views
 set results $::env(RESULTS_DIR)
 write_db $results/6_final.odb
 write_def $results/6_final.def

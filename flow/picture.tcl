@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of the layout
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -7,9 +7,10 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros, pins and the grid, without the signal wiring
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+# Show cells, macros, pins and the grid, with the signal and clock wiring only if asked
+set routes [expr {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)}]
+gui::set_display_controls "Nets/Signal" visible $routes
+gui::set_display_controls "Nets/Clock" visible $routes
 gui::set_display_controls "Instances/Physical/*" visible true
 set width 3030
 if {[info exists ::env(PICTURE_WIDTH)]} {

@@ -351,7 +351,7 @@ proc link_source {net x y} {
     }
     set moved [lindex [lsort -integer -index 1 $loads] 0 0]
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_split_$split_count]
-    set source [odb::dbNet_create $block scan_split_$split_count]
+    set source [odb::dbNet_create $block scan_split_${split_count}_net]
     incr split_count
     $moved disconnect
     $moved connect $source
@@ -365,7 +365,7 @@ proc link_source {net x y} {
     return $source
   }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_link_$link_buffers]
-  set link [odb::dbNet_create $block scan_link_$link_buffers]
+  set link [odb::dbNet_create $block scan_link_${link_buffers}_net]
   incr link_buffers
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $link
@@ -389,8 +389,8 @@ dict for {chain order} $chain_order {
       set latch_name scan_lockup_${chain}_[llength $elements]
       set latch [odb::dbInst_create $block $latch_master $latch_name]
       set tie [odb::dbInst_create $block $tiehi_master ${latch_name}_tie]
-      set tie_net [odb::dbNet_create $block ${latch_name}_tie]
-      set latch_net [odb::dbNet_create $block $latch_name]
+      set tie_net [odb::dbNet_create $block ${latch_name}_tie_net]
+      set latch_net [odb::dbNet_create $block ${latch_name}_net]
       lassign [centre $launch] launch_x launch_y
       place_cell $latch $launch_x $launch_y
       place_cell $tie $launch_x $launch_y
@@ -488,7 +488,7 @@ while {[llength $nodes] > $max_fanout} {
     }
     set name scan_en_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     place_cell $buffer $x $y
     [$buffer findITerm X] connect $net
     foreach node $cluster {
@@ -505,7 +505,7 @@ while {[llength $nodes] > $max_fanout} {
 
 # Drive the top level from one strong buffer at the port
 set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] scan_en_root]
-set root_net [odb::dbNet_create $block scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_root_net]
 place_cell $root {*}[centre [lindex [$enable_net getBTerms] 0]]
 [$root findITerm X] connect $root_net
 [$root findITerm A] connect $enable_net

@@ -28,7 +28,7 @@ foreach entry $registers {
   lassign $entry name inst
   if {$count % $flops_per_tie == 0} {
     set tie_name scan_tie_[expr {$count / $flops_per_tie}]
-    set tie_net [odb::dbNet_create $block $tie_name]
+    set tie_net [odb::dbNet_create $block ${tie_name}_net]
     set tie [odb::dbInst_create $block $tie_master $tie_name]
     [$tie findITerm L_LO] connect $tie_net
   }
