@@ -154,12 +154,15 @@ $(RESULTS_DIR)/%.spef: $(RESULTS_DIR)/%.def $(FLOW_DIR)/extract.tcl
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(STA_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/extract.tcl \
 	  > $(LOG_DIR)/$*_extract.log 2>&1 || (tail -20 $(LOG_DIR)/$*_extract.log; exit 1)
 
-# Small layout picture for the README
+# Small layout pictures for the README, placed and final
 .PHONY: doc-picture
-doc-picture: $(RESULTS_DIR)/3_place.def
+doc-picture: $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/6_final.def
 	PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=doc/layout_placed.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/doc_picture.log; exit 1)
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=doc/layout_final.png PICTURE_WIDTH=900 PICTURE_ROUTES=1 \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/picture.tcl \
+	  > $(LOG_DIR)/doc_picture_final.log 2>&1 || (tail -20 $(LOG_DIR)/doc_picture_final.log; exit 1)
 
 # Integration checks, as continuous integration runs them
 .PHONY: ci

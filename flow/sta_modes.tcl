@@ -19,8 +19,14 @@ if {[info exists ::env(STA_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Read the mode's constraints
+# Read the mode's constraints, with the port budgets counted from the built tree of a routed layout
+if {[info exists ::env(STA_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/ifb_$mode.sdc
+if {[info exists ::env(STA_SPEF)]} {
+  set_propagated_clock [all_clocks]
+}
 
 # Report the worst slacks
 set setup [sta::worst_slack -max]
@@ -45,7 +51,9 @@ if {[info exists ::env(STA_SPEF)] && $mode eq "func"} {
   set period [get_property [get_clocks clk] period]
   foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     set name [get_full_name $macro]
-    with_output_to_variable text {report_checks -path_delay max -from $macro -format full_clock_expanded -digits 3}
+    sta::redirect_string_begin
+    report_checks -path_delay max -from $macro -format full_clock_expanded -digits 3
+    set text [sta::redirect_string_end]
     set macro_clock {}
     set register_clock {}
     foreach line [split $text \n] {
