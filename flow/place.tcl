@@ -35,7 +35,8 @@ if {!$timing_driven} {
 }
 puts "PLACE: global placement timing_driven=$timing_driven options=$options"
 
-# Repair slew, load and fanout, then legalize
+# Buffer the ports, then repair slew, load and fanout and legalize
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -378,8 +378,15 @@ set latch_master [$db findMaster sg13g2_dllrq_1]
 set tiehi_master [$db findMaster sg13g2_tiehi]
 set chain_elements [dict create]
 set link_nets {}
+set port_buffer_master [$db findMaster sg13g2_buf_4]
 dict for {chain order} $chain_order {
-  set source [[$block findBTerm scan_in\[$chain\]] getNet]
+  # Take the scan input through a buffer beside its port
+  set port [$block findBTerm scan_in\[$chain\]]
+  set port_buffer [odb::dbInst_create $block $port_buffer_master scan_in_buffer_$chain]
+  set source [odb::dbNet_create $block scan_in_buffer_${chain}_net]
+  place_cell $port_buffer {*}[centre $port]
+  [$port_buffer findITerm A] connect [$port getNet]
+  [$port_buffer findITerm X] connect $source
   set elements {}
   set previous {}
   foreach flop $order {
@@ -422,11 +429,18 @@ dict for {chain order} $chain_order {
   if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     move_pin [[$driver getInst] findITerm A] $link
   } else {
+    # Drop the tie that held the port low, and drive the port from a buffer of its own
     if {$driver ne "NULL"} {
+      set old [$driver getInst]
       $driver disconnect
+      if {[string match sg13g2_tie* [[$old getMaster] getName]]} {
+        odb::dbInst_destroy $old
+      }
     }
-    lappend vacated [$port_net getName]
-    $port connect $link
+    set port_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+    place_cell $port_buffer $port_x $port_y
+    [$port_buffer findITerm A] connect $link
+    [$port_buffer findITerm X] connect $port_net
   }
   dict set chain_elements $chain $elements
 }

@@ -41,3 +41,45 @@ reason = "scan chains are stitched after placement; scan_out is driven low in th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, where a chain passes from a rising-edge flop to a falling-edge one or from the clk side to the cfg_clk side of the test clock muxes; transparent while the launching clock is low"
+
+# Clock-domain crossings (Yellowtail-IFB specification, sections Clocks and resets and Register port)
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+to = ["u_seq.u_bist_sync.stage1_q"]
+reason = "bist_mode is a static pin from outside, taken into the clk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.request_level", "u_cfg.ack_level"]
+reason = "request and acknowledge levels of the four-phase register-port handshake, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_core_reset.stage1_q", "u_clkrst.u_core_reset.stage2_q", "u_clkrst.u_rst_to_cfg_sync.stage1_q"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer; its clear of the cfg side's acknowledge passes a two-flop cfg_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clkrst.u_cfg_reset.stage1_q", "u_clkrst.u_cfg_reset.stage2_q"]
+reason = "cfg_rst_n is asserted asynchronously and released through the cfg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.held_write", "u_cfg.held_address", "u_cfg.held_wdata", "u_cfg.read_hold"]
+to = ["scan_out"]
+reason = "scan chain 14 ends on the cfg_clk side's registers, and scan_out is read only in scan shift, where every register runs on test_clk; in functional modes its value is not used"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.held_write", "u_cfg.held_address", "u_cfg.held_wdata"]
+to = ["u_csr.request_write_q", "u_csr.request_address_q", "u_csr.request_wdata_q"]
+reason = "request fields held on cfg_clk while the request level is high; the clk side takes them only after the request level has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.read_hold"]
+to = ["u_cfg.cfg_rdata"]
+reason = "read data held on clk before the acknowledge level rises; the cfg_clk side takes it only after the acknowledge level has passed its synchronizer"
