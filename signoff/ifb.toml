@@ -68,9 +68,9 @@ reason = "cfg_rst_n is asserted asynchronously and released through the cfg_clk 
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg.held_write", "u_cfg.held_address", "u_cfg.held_wdata", "u_cfg.read_hold"]
+from = ["u_cfg.held_wdata"]
 to = ["scan_out"]
-reason = "scan chain 14 ends on the cfg_clk side's registers, and scan_out is read only in scan shift, where every register runs on test_clk; in functional modes its value is not used"
+reason = "scan chain 14 ends on a register of the cfg_clk side (held_wdata), and scan_out is read only in scan shift, where every register runs on test_clk; in functional modes its value is not used"
 
 [[crossing]]
 scheme = "qualified"
