@@ -78,8 +78,9 @@ DROUTE_END_ITER ?= 64
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 FINAL_SOURCE ?= 6_eco
 ECO_HOLD_SLACK_MARGIN ?= 0.1
+ECO_SETUP_SLACK_MARGIN ?= 0.05
 
-export DROUTE_END_ITER FILL_CELLS FINAL_SOURCE ECO_HOLD_SLACK_MARGIN
+export DROUTE_END_ITER FILL_CELLS FINAL_SOURCE ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN
 export ROUTING_LAYER_ADJUSTMENT ROUTING_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_REPAIR GRT_SETUP_SLACK_MARGIN
 export OMP_NUM_THREADS := $(NUM_THREADS)
 
@@ -127,14 +128,14 @@ MODES := func shift bist capture
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export FAST_LIB_FILES ADDITIONAL_FAST_LIBS RCX_RULES
 
-# $(1) DEF, $(2) SPEF or nothing, $(3) report
+# $(1) DEF, $(2) SPEF stem (STEM_slow.spef, STEM_fast.spef) or nothing, $(3) report
 define mode_timing
 	@rm -f $(3)
 	@for mode in $(MODES); do \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)"; else libs="$(FAST_LIB_FILES) $(ADDITIONAL_FAST_LIBS)"; fi; \
 	    log=$(LOG_DIR)/$(basename $(notdir $(3)))_$${mode}_$$corner.log; \
-	    STA_MODE=$$mode STA_CORNER=$$corner STA_LIB_FILES="$$libs" STA_DEF=$(1) $(if $(2),STA_SPEF=$(2)) \
+	    STA_MODE=$$mode STA_CORNER=$$corner STA_LIB_FILES="$$libs" STA_DEF=$(1) $(if $(2),STA_SPEF=$(2)_$$corner.spef) \
 	      $(STA_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/sta_modes.tcl > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
 	    grep '^MODE ' $$log | tee -a $(3); \
@@ -146,13 +147,18 @@ endef
 modes: $(RESULTS_DIR)/3_place.def
 	$(call mode_timing,$(RESULTS_DIR)/3_place.def,,$(REPORTS_DIR)/modes.txt)
 
-timing: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef
-	$(call mode_timing,$(RESULTS_DIR)/6_final.def,$(RESULTS_DIR)/6_final.spef,$(REPORTS_DIR)/final_modes.txt)
+timing: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final_slow.spef $(RESULTS_DIR)/6_final_fast.spef
+	$(call mode_timing,$(RESULTS_DIR)/6_final.def,$(RESULTS_DIR)/6_final,$(REPORTS_DIR)/final_modes.txt)
 
-# Extraction of a routed DEF with the kit's rules
+# Extraction of a routed DEF with the kit's rules. These are nominal only, and the corners scale their capacitance
+# by 1.12 (slow, maximum) and 0.88 (fast, minimum), as sign-off's timing does.
 $(RESULTS_DIR)/%.spef: $(RESULTS_DIR)/%.def $(FLOW_DIR)/extract.tcl
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(STA_TOOL) -no_init -exit -threads $(NUM_THREADS) $(FLOW_DIR)/extract.tcl \
 	  > $(LOG_DIR)/$*_extract.log 2>&1 || (tail -20 $(LOG_DIR)/$*_extract.log; exit 1)
+$(RESULTS_DIR)/%_slow.spef: $(RESULTS_DIR)/%.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $@ --cap-scale 1.12
+$(RESULTS_DIR)/%_fast.spef: $(RESULTS_DIR)/%.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $@ --cap-scale 0.88
 
 # Small layout pictures for the README, placed and final
 .PHONY: doc-picture

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(NUM_THREADS)
 
-# Load the routed design at the slow and fast corners, with the wires extracted from its DEF
+# Load the routed design at the slow and fast corners, with the wires extracted from its DEF and scaled to each corner
 define_corners slow fast
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_SLOW_LIBS)] {
   read_liberty -corner slow $lib
@@ -25,8 +25,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-read_spef -corner slow $::env(RESULTS_DIR)/6_route.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_route.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_route_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_route_fast.spef
 
 set reports $::env(REPORTS_DIR)
 set summary [open $reports/eco_summary.txt w]
@@ -45,7 +45,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
