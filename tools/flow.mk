@@ -120,10 +120,10 @@ $(STAMP_DIR)/route.hash: $(RESULTS_DIR)/5_groute.odb FORCE | $(STAMP_DIR)
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
-$(STAMP_DIR)/eco.hash: $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.spef FORCE | $(STAMP_DIR)
+$(STAMP_DIR)/eco.hash: $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route_slow.spef $(RESULTS_DIR)/6_route_fast.spef FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DROUTE_END_ITER) $(ECO_HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
-	  $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route.spef $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DROUTE_END_ITER) $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+	  $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route_slow.spef $(RESULTS_DIR)/6_route_fast.spef $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS) $(FAST_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
 
