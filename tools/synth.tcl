@@ -35,7 +35,9 @@ read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Keep the inner stages, which guide the equivalence check
+file delete -force $results/1_synth_stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/1_synth_stages
 
 write_netlist $results/1_synth.v
 file copy -force $::env(SDC_FILE) $results/1_synth.sdc
