@@ -33,23 +33,25 @@ verdict() {
 signoff_only() {
     local out=$1
     local groups=$2
-    signoff run signoff/ifb.toml --only "$groups" -j 8 --out "$out" 2>&1 | tee "$out.log" | tail -n 40
+    signoff run signoff/ifb.toml --only "$groups" -j 4 --out "$out" 2>&1 | tee "$out.log" | tail -n 40
     verdict "$out.log" "PASS|OPEN|PARTIAL"
-}
-
-signoff_early() {
-    signoff run signoff/ifb.toml --early build/ifb/3_place.def -j 8 2>&1 | tee build/signoff-early.log | tail -n 40
-    verdict build/signoff-early.log "PARTIAL|PASS|OPEN"
 }
 
 step "reference model self-test" python3 -m pytest -q model
 step "project script tests" python3 -m pytest -q tests
-step "sign-off lock, design, bench, mutants" signoff_only build/signoff-function "lock,design,bench,mutants"
+step "sign-off lock, design, bench, coverage, mutants" signoff_only build/signoff-function "lock,design,bench,coverage,mutants"
 step "16-lane workload" make bench-lanes16
-step "flow to placement" make place
+step "four-state reset on the RTL, and a run without reset that must fail" make reset-rtl reset-broken
+step "flow to a routed, filled GDS" make gds
 step "floorplan and scan targets" make check-floorplan
-step "sign-off early on the placed layout" signoff_early
-
+step "scan chains of the final layout" make check-scan
+step "scan flush of the final netlist, and a broken chain that must fail" \
+    make scan-flush scan-flush-broken NETLIST=build/ifb/6_final.v SCAN_DIR=build/scan-sim/final
+step "four-state reset on the final netlist" make reset-netlist RESET_NETLIST=build/ifb/6_final.v
+step "equivalence of the final netlist with the RTL, and a changed gate that must be found" \
+    make eqcheck-final eqcheck-broken NETLIST=build/ifb/6_final.v
+step "sign-off on the final layout: placement, macros, grid, routing, antennas, constraints and slack" \
+    signoff_only build/signoff-layout "placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack"
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
