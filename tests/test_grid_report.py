@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Grid report against a small grid that passes and copies of it with one fault each."""
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef",
+                        "sg13g2_tech.lef")
+
+# Each rail has a 20 um tap at the die edge, a 10 um TopMetal2 trunk, a TopVia2 array of 25 cuts and a
+# 10 um TopMetal1 strap, and carries 5 mA from 6 mW at 1.2 V.
+SHAPES = """net,kind,layer,x0,y0,x1,y1,cuts
+VDD,port,TopMetal2,40,0,60,10,0
+VDD,wire,TopMetal2,40,0,60,10,0
+VDD,wire,TopMetal2,0,9,100,19,0
+VDD,pad,TopMetal2,45,9,55,19,0
+VDD,pad,TopMetal1,45,9,55,19,0
+VDD,via,TopVia2,45,9,55,19,25
+VDD,wire,TopMetal1,45,9,55,91,0
+VSS,port,TopMetal2,40,90,60,100,0
+VSS,wire,TopMetal2,40,90,60,100,0
+VSS,wire,TopMetal2,0,81,100,91,0
+VSS,via,TopVia2,45,81,55,91,25
+VSS,wire,TopMetal1,45,9,55,91,0
+"""
+HEADER = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current\n"
+CURRENTS = {
+    "VDD": "TopMetal2,50.0000,5.0000,TopMetal2,50.0000,14.0000,5.000e-03\n"
+           "TopMetal1,50.0000,14.0000,TopMetal2,50.0000,14.0000,5.000e-03\n"
+           "TopMetal1,50.0000,14.0000,TopMetal1,50.0000,50.0000,5.000e-03\n",
+    "VSS": "TopMetal2,50.0000,86.0000,TopMetal2,50.0000,95.0000,5.000e-03\n"
+           "TopMetal1,50.0000,86.0000,TopMetal2,50.0000,86.0000,5.000e-03\n"
+           "TopMetal1,50.0000,50.0000,TopMetal1,50.0000,86.0000,5.000e-03\n",
+}
+VOLTS = {"VDD": 1.19, "VSS": 0.008}
+
+
+def write_run(folder, currents=None, volts=None, skip=()):
+    currents = dict(CURRENTS, **(currents or {}))
+    volts = dict(VOLTS, **(volts or {}))
+    files = {
+        "grid_shapes.csv": SHAPES,
+        "power.json": '{"Total": {"internal": 5.0e-03, "switching": 1.0e-03, "leakage": 0.0, "total": 6.0e-03}}\n',
+        "grid_summary.txt": "supply_v 1.2\ndef test.def\nactivity test.saif\ndie 0.000 0.000 100.000 100.000\n"
+                            "tap VDD TopMetal2 40.000 0.000 60.000 10.000\n"
+                            "tap VSS TopMetal2 40.000 90.000 60.000 100.000\n"
+                            "rail VDD 1.2\nrail VSS 0.0\n"
+                            f"drop VDD {1.2 - volts['VDD']:.6f} u_cell/VDD 50.0000 50.0000\n"
+                            f"drop VSS {volts['VSS']:.6f} u_cell/VSS 50.0000 50.0000\n",
+    }
+    for net in ("VDD", "VSS"):
+        files[f"{net}.current.csv"] = HEADER + currents[net]
+        files[f"{net}.voltage.csv"] = ("Instance,Terminal,Layer,X location,Y location,Voltage\n"
+                                       f"u_cell,{net},Metal1,50.0000,50.0000,{volts[net]:.6f}\n")
+    for name, text in files.items():
+        if name not in skip:
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
+
+
+def run_report(folder, lef=TECH_LEF):
+    command = [sys.executable, os.path.join(ROOT, "scripts", "grid_report.py"), folder, "--lef", lef, "--taps", "1"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def lef_without_limit(folder, layer):
+    with open(TECH_LEF) as handle:
+        text = handle.read()
+    pattern = re.compile(r"(^\s*LAYER\s+" + layer + r"\s*$.*?)^\s*DCCURRENTDENSITY[^\n]*\n", re.M | re.S)
+    text, count = pattern.subn(r"\1", text, count=1)
+    assert count == 1, f"no DCCURRENTDENSITY of {layer} in {TECH_LEF}"
+    path = os.path.join(folder, "tech.lef")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+CASES = [
+    ("the small grid passes", {}, 0, "GRID PASS"),
+    ("a doctored strap current fails on TopMetal1",
+     {"currents": {"VDD": CURRENTS["VDD"].replace("50.0000,50.0000,5.000e-03", "50.0000,50.0000,2.000e-01")}},
+     1, "GRID FAIL: TopMetal1 grid"),
+    ("a drop over 24 mV fails", {"volts": {"VDD": 1.17}}, 1, "GRID FAIL: VDD drop 37.50 mV"),
+    ("an unreadable current line is refused",
+     {"currents": {"VSS": CURRENTS["VSS"] + "TopMetal1,50.0000,oops\n"}}, 2, "unreadable line"),
+    ("a piece off the metal is refused",
+     {"currents": {"VDD": CURRENTS["VDD"] + "TopMetal1,80.0000,20.0000,TopMetal1,80.0000,30.0000,1.000e-04\n"}},
+     2, "no TopMetal1 shape of VDD covers"),
+    ("a missing voltage file is refused", {"skip": ("VSS.voltage.csv",)}, 2, "VSS.voltage.csv"),
+    ("taps that do not carry the cells' current are refused",
+     {"currents": {"VDD": CURRENTS["VDD"].replace("5.0000,TopMetal2,50.0000,14.0000,5.000e-03",
+                                                  "5.0000,TopMetal2,50.0000,14.0000,1.000e-03")}},
+     2, "the taps of VDD carry"),
+]
+
+
+def check_case(name, options, expected_code, expected_text):
+    with tempfile.TemporaryDirectory() as folder:
+        write_run(folder, **options)
+        code, output = run_report(folder)
+    assert code == expected_code and expected_text in output, f"{name}: exit code {code}\n{output}"
+
+
+def check_layer_without_limit():
+    with tempfile.TemporaryDirectory() as folder:
+        write_run(folder)
+        code, output = run_report(folder, lef_without_limit(folder, "TopVia2"))
+    assert code == 2 and "TopVia2 has no DCCURRENTDENSITY" in output, f"exit code {code}\n{output}"
+
+
+def test_cases():
+    for case in CASES:
+        check_case(*case)
+
+
+def test_layer_without_limit():
+    check_layer_without_limit()
+
+
+def main():
+    failures = 0
+    for case in CASES:
+        print(f"test: {case[0]}", flush=True)
+        try:
+            check_case(*case)
+            print(f"PASS {case[0]}")
+        except AssertionError as error:
+            print(f"FAIL {error}")
+            failures += 1
+    print("test: a layer without a limit in the LEF is refused", flush=True)
+    try:
+        check_layer_without_limit()
+        print("PASS a layer without a limit in the LEF is refused")
+    except AssertionError as error:
+        print(f"FAIL {error}")
+        failures += 1
+    print(f"{failures} test failure(s)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
