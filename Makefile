@@ -90,6 +90,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 include tools/eqcheck.mk
+include tools/power.mk
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
