@@ -2,8 +2,8 @@ Runs
 ####
 
 Each row is one run of the flow or of sign-off that decided something. Timing is at the slow corner with 5% derates, ideal clocks
-and the flow's constraints (all three clocks, test controls free). Overflow counts the global router's overflowing gcell layers at
-placement (centre band, column gaps, channels). No run has been routed yet, so there is no DRC count.
+and the flow's constraints (all three clocks, test controls free), up to global routing; from detailed routing on it is on the
+kit's extraction. Overflow counts the global router's overflowing gcell layers (centre band, column gaps, channels).
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +125,57 @@ placement (centre band, column gaps, channels). No run has been routed yet, so t
      -
      -
      - cts_groute_trial.rst
+   * - flow-1
+     - scan, clock tree, global and detailed routing, final views
+     - +0.935 (router's extraction)
+     - 0.000
+     - -0.348
+     -
+     -
+     -
+     - first_pass.rst
+   * - signoff-timing1
+     - sign-off timing groups on flow-1
+     - slack and electrical fail (scan-input hold, tie-net slews, 169 ports without buffer)
+     -
+     -
+     -
+     -
+     -
+     - first_pass.rst
+   * - flow-5
+     - whole flow, ports buffered, ECO on nominal extraction
+     - +0.145
+     - 0.000
+     - +0.100
+     - 31 / 20 / 109
+     - 101,766 / 0 router violations
+     - 61.94%
+     - first_pass.rst
+   * - signoff-full2
+     - whole sign-off on flow-4
+     - gatesim, power, ir, routing, lvs, mutants pass; setup -0.305 ns; stopped in DRC
+     -
+     -
+     -
+     -
+     -
+     - first_pass.rst
+   * - flow-6
+     - ECO on corner-scaled extraction
+     - +0.073
+     - 0.000
+     - +0.100
+     - as flow-5
+     - 0 router violations
+     - 61.97%
+     - first_pass.rst
+   * - signoff-full3
+     - whole sign-off on flow-6
+     - slack passes in every mode and corner (+0.584 ns setup, +0.102 ns hold)
+     -
+     -
+     -
+     -
+     -
+     - first_pass.rst
