@@ -155,3 +155,41 @@ setup miss; it was stopped in its DRC to make room for the next run. signoff-ful
 
 ``rst_n`` is the one port left without a buffer: placement's ``buffer_ports`` leaves it out, and it stands in
 ``signoff/pending``. The capture mode's sdc item stays open as before (no locked clock entry for ``test_clk`` in capture).
+
+Power grid
+==========
+
+The project's own analysis (``make grid-report``) feeds each rail at its six tap pins only, takes the gate-level activity of the
+final netlist and the typical corner, and scales drop and currents by 1.25. Scan shift with random fill draws more than the
+in-train workload, so it sets the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - activity (flow-6)
+     - power (mW)
+     - VDD drop at 1.25 times (mV)
+     - VSS drop at 1.25 times (mV)
+     - worst current density
+   * - in-train workload
+     - 61.6
+     - 5.70
+     - 4.70
+     - 8.2% (Via1 to Via4, two-cut rail stacks)
+   * - scan shift, random fill, 1,000 cycles
+     - 71.4
+     - 4.78
+     - 3.04
+     - 8.6% (Metal5)
+
+Both are far inside 24 mV and 70%, so the planned grid stays. The plan's estimate of about 300 mW was four times the measured
+power; the drop would reach 24 mV at about 280 mW with the same spread of load. Two weaknesses are known: the laypnr power
+figures are lower than openroad's on the same inputs (87.6 against 65.3 mW on an earlier clock-tree layout, mostly the
+flip-flops' and macros' internal power), and the report's drop map by sixth of the die came out empty for the shift run, while
+its per-rail figures and verdict are there.
+
+Not checked
+===========
+
+DRC of signoff-full3 had not finished when this record was written. The ECO's margin and the scaled extraction agree with
+sign-off only as far as the runs above show; the typical corner was not repaired on its own.
