@@ -201,3 +201,21 @@ print-env:
 	@$(foreach name,PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB_FILES ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS DONT_USE_CELLS \
 	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN GRT_CONGESTION_ITERATIONS GRT_REPAIR \
 	  GRT_SETUP_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT DROUTE_END_ITER FILL_CELLS CTS_CLUSTER_SIZE CTS_MAX_SKEW,echo "export $(name)='$($(name))';";)
+
+# Sign-off from a clean checkout: the flow to GDS, the project's own checks of the final layout, then the whole
+# sign-off command
+FINAL_NETLIST_FILE := $(RESULTS_DIR)/6_final.v
+.PHONY: signoff own-checks
+own-checks: $(RESULTS_DIR)/6_final.gds
+	$(MAKE) check-floorplan check-scan timing
+	$(MAKE) scan-flush scan-flush-broken NETLIST=$(FINAL_NETLIST_FILE) SCAN_DIR=build/scan-sim/final
+	$(MAKE) reset-rtl reset-broken
+	$(MAKE) reset-netlist RESET_NETLIST=$(FINAL_NETLIST_FILE)
+	$(MAKE) eqcheck-final eqcheck-broken NETLIST=$(FINAL_NETLIST_FILE)
+	$(MAKE) grid-report POWER_NETLIST=$(FINAL_NETLIST_FILE) POWER_DEF=$(RESULTS_DIR)/6_final.def POWER_RUN=$(BUILD_DIR)/power/final
+	$(MAKE) scan-activity NETLIST=$(FINAL_NETLIST_FILE) SCAN_DIR=build/scan-sim/final
+	$(MAKE) grid-report POWER_NETLIST=$(FINAL_NETLIST_FILE) POWER_DEF=$(RESULTS_DIR)/6_final.def POWER_RUN=$(BUILD_DIR)/power/shift \
+	  POWER_ACTIVITY=build/scan-sim/final/activity/shift.saif POWER_ACTIVITY_SCOPE=scan_flush_tb/dut/top
+
+signoff: own-checks
+	signoff run signoff/ifb.toml --out build/signoff
