@@ -172,7 +172,7 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - first_pass.rst
    * - signoff-full3
      - whole sign-off on flow-6
-     - slack passes in every mode and corner (+0.584 ns setup, +0.102 ns hold)
+     - slack passes in every mode and corner (+0.166 ns setup, +0.102 ns hold); DRC fails on 12 tap pins (Slt.c.TM2)
      -
      -
      -

@@ -143,15 +143,27 @@ setup miss; it was stopped in its DRC to make room for the next run. signoff-ful
      - hold, slow (ns)
      - hold, fast (ns)
    * - func, bist
-     - +0.584
-     - +5.137
-     - +0.734
-     - +0.248
+     - +0.166
+     - +1.853
+     - +0.416
+     - +0.148
    * - shift, capture
      - +15.811
      - +18.031
      - +0.360
      - +0.102
+
+::
+
+   FAIL  drc          3 of 4 items passed, 7837 s
+           fail rule/Slt.c.TM2: 12 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (732.50, 23.84) in ifb,
+           (1490.00, 23.84) in ifb, (2247.50, 23.84) in ifb and 9 more
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ifb: run once with --record, and commit it
+
+The DRC faults are the twelve supply tap pins, drawn 40 um wide on TopMetal2 as the plan gives them; the deck allows 30 um
+without slits. Narrower taps (two of 20 um each) or slits are the fix, and need a new grid run. LVS, routing, antennas, ir and
+power passed. The whole run took 2 hours 11 minutes, 1 hour 20 minutes of it in DRC.
 
 ``rst_n`` is the one port left without a buffer: placement's ``buffer_ports`` leaves it out, and it stands in
 ``signoff/pending``. The capture mode's sdc item stays open as before (no locked clock entry for ``test_clk`` in capture).
@@ -191,5 +203,5 @@ its per-rail figures and verdict are there.
 Not checked
 ===========
 
-DRC of signoff-full3 had not finished when this record was written. The ECO's margin and the scaled extraction agree with
+The ECO's margin and the scaled extraction agree with
 sign-off only as far as the runs above show; the typical corner was not repaired on its own.
