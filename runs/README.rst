@@ -179,3 +179,21 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      - first_pass.rst
+   * - so-cross
+     - sign-off crossings on flow-5, with the new crossing entries
+     - 13 of 13 items pass (a first try failed on names in the scan_out entry that match no crossing)
+     -
+     -
+     -
+     -
+     -
+     - first_pass.rst (Sign-off)
+   * - ci-1, ci-2
+     - .ci/run on clean clones of commits 2313672 and ab3362f, empty HOME
+     - 12 of 12 steps in 68 minutes, then 14 of 14 in 90 minutes; sign-off slack +0.166 ns setup, +0.102 ns hold
+     -
+     -
+     -
+     -
+     -
+     - README.rst

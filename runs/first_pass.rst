@@ -203,5 +203,11 @@ its per-rail figures and verdict are there.
 Not checked
 ===========
 
+The scan chain check now accepts a link through a pair of inverters, which timing repair puts in, and refuses an odd
+count; no test case covers that branch yet. The ECO stage routes its changes but, unlike the routing stage, does not count
+the router's violations or unrouted nets itself; sign-off's routing check (in CI) is what catches them. The grid script
+restores the technology LEF's cut resistances on its own rather than through the flow's shared procedure, and
+``make own-checks`` repeats the commands of the CI steps instead of sharing them.
+
 The ECO's margin and the scaled extraction agree with
 sign-off only as far as the runs above show; the typical corner was not repaired on its own.
