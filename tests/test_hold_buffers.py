@@ -28,6 +28,7 @@ CELLS = {
     "hold4": "sg13g2_buf_1",
     "hold5": "sg13g2_buf_1",
     "hold6": "sg13g2_buf_1",
+    "hold7": "sg13g2_buf_1",
 }
 NETS = {
     "clk_root": [("u_clkrst.u_clk_mux.u_cell", "X"), ("leaf_a", "A"), ("leaf_b", "A"), ("clock_inverter", "A")],
@@ -51,9 +52,12 @@ NETS = {
     # Register straight into a register
     "input_q": [("u_core.input_q$_DFF_P_", "Q"), ("hold6", "A")],
     "hold6_net": [("hold6", "X"), ("u_core.first_q$_DFF_P_", "D")],
+    # The scan enable port into the scan enables of two flops
+    "scan_en": [("PIN", "scan_en"), ("hold7", "A")],
+    "hold7_net": [("hold7", "X"), ("u_core.first_q$_DFF_P_", "SCE"), ("u_core.second_q$_DFF_P_", "SCE")],
 }
-PORTS = [("data_in", "INPUT")]
-EXPECTED = {"scan shift": "2", "ports": "1", "falling-edge SRAM inputs": "1", "register port": "1",
+PORTS = [("data_in", "INPUT"), ("scan_en", "INPUT")]
+EXPECTED = {"scan shift": "2", "scan enable": "1", "ports": "1", "falling-edge SRAM inputs": "1", "register port": "1",
             "register to register, no logic": "1"}
 
 
@@ -98,7 +102,7 @@ def table(output):
 def counts_match(output):
     rows = table(output)
     return all(rows.get(entry, [None] * 3)[-2] == total for entry, total in EXPECTED.items()) and \
-        rows.get("total", [None] * 3)[-2] == "6"
+        rows.get("total", [None] * 3)[-2] == "7"
 
 
 def cases():
