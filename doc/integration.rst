@@ -416,7 +416,7 @@ tap passes through a gap in the block's outer VDD trunk with 5 um to spare on ei
 Supply enters only at six VDD and six VSS pins on TopMetal2, three a rail on each of the north and south edges (a quarter, half
 and three quarters along, VDD 25 um west and VSS 25 um east of each point, 30 um wide). Connect them to the chip's TopMetal2 rails. Of the 2% (24 mV) of drop allowed a rail at 1.25 times the peak
 power, the block takes 12 mV from its taps to its cells and your rails may take 12 mV up to the taps. The peak is the in-train
-workload (89.5 mW on the closing layout closure-1), and the current of each tap, the block's drop and its drop maps are given in
+workload (89.5 mW on the release layout closure-2), and the current of each tap, the block's drop and its drop maps are given in
 *Yellowtail-IFB power and supply integrity*.
 
 Views
@@ -678,7 +678,7 @@ There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 the order ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, eastwards. A lockup latch
 (sg13g2_dllrq_1) stands where a chain passes from a rising-edge flop to the falling-edge flops of the memory wrappers, after the
 chain's first flop, and where chain 5 passes from the ``clk`` side to the 90 flops of the ``cfg_clk`` side. Lockup latches add no
-shift cycle. The lengths below are those of layout run closure-1 (``scan_chains.txt`` of the run, which lists every flop in order).
+shift cycle. The lengths below are those of layout run closure-2 (``scan_chains.txt`` of the run, which lists every flop in order).
 The flow stitches the chains again in each layout run, so take the lengths from the ``scan_chains.txt`` that comes with your views.
 
 .. list-table::
@@ -766,10 +766,9 @@ The places of the macros are given in the table of section Outline and origin.
 Figures
 =======
 
-The figures below come from the closing layout closure-1 and its whole sign-off run signoff-closure1, recorded in *Closure: tap
-pins, port buffers, scan enable timing, pin order and hold*. That run failed its electrical check on one repair buffer (325.8 fF
-against 300 fF). The layout of the committed flow (flow-17) keeps weaker cells out of that repair, and sign-off's electrical
-and slack checks on it pass; its whole run has not been made.
+The figures below come from the release layout closure-2 (``make signoff`` in a clean clone of commit 8840db8) and its whole
+sign-off run signoff-closure2, which ended in SIGNOFF PASS, recorded in *Closure: tap pins, port buffers, scan enable timing,
+pin order and hold*.
 
 .. list-table::
    :header-rows: 1
@@ -785,10 +784,10 @@ and slack checks on it pass; its whole run has not been made.
      - ``make timing``
    * - worst setup and hold slack, every mode and corner
      - +0.166 ns and +0.091 ns
-     - signoff-closure1
+     - signoff-closure2
    * - power, in-train workload and scan shift (typical corner)
      - 89.5 mW and 84.3 mW (*Yellowtail-IFB power and supply integrity*); sign-off's 93.5 mW
-     - ``make grid-final grid-shift``, signoff-closure1
+     - ``make grid-final grid-shift`` on closure-2, signoff-closure2
    * - static drop at 1.25 times the peak, block only
      - 7.75 mV (VDD) and 7.22 mV (VSS) of the block's 12 mV
      - ``make grid-final``, and sign-off's ir check

@@ -7,35 +7,10 @@ over the cells and the memories, and Metal1 rails. Your chip's rails connect to 
 each operating case, the block's own static drop and grid currents, the current of every tap, and the share of the drop
 budget that is left for your rails.
 
-Except in section Closing layout, every figure comes from the flow-6 layout, at the typical corner (1.2 V, 25 C), with the wires extracted from the routed layout
-and the activity of the final netlist simulated gate by gate. Drop and
-current are judged at 1.25 times the analysed power.
-
-Closing layout
-==============
-
-The analysis was run again on the closing layout closure-1 (30 um taps), with ``make grid-final grid-shift`` from make signoff's
-own checks, at the typical corner and 1.25 times each case's power. The sections below give the full analysis of the flow-6
-layout, whose figures differ by less than 1.3 mV.
-
-.. list-table:: closure-1 at 1.25 times each case
-   :header-rows: 1
-
-   * - case
-     - power as analysed
-     - drop VDD / VSS
-     - worst current density
-     - worst tap
-   * - in-train workload (the peak)
-     - 89.5 mW (clock 24.3, sequential 34.6, combinational 9.1, memories 21.5)
-     - 7.75 / 7.22 mV
-     - Metal5 10.0%, Via1 to Via4 9.1%, TopMetal2 5.0%
-     - 18.71 mA, 3.9% of its limit
-   * - scan shift, random fill
-     - 84.3 mW (clock 7.0, sequential 23.6, combinational 16.2, memories 37.6, an upper estimate)
-     - 6.04 / 4.45 mV
-     - Metal5 10.2%, Via1 to Via4 5.6%
-     - 17.04 mA, 3.5%
+Every figure on this page comes from the layout closure-2 (the release layout, built from a clean clone with ``make signoff``),
+at the typical corner (1.2 V, 25 C), with the wires extracted from the routed layout and the activity of the final netlist
+simulated gate by gate. Drop and current are judged at 1.25 times the analysed power. The grid analysis of the earlier layouts
+flow-6 (40 um taps) and closure-1 gave figures within 1.3 mV of these; closure-1's are the same to the last digit.
 
 Operating cases
 ===============
@@ -50,34 +25,34 @@ Two cases draw the most current:
   (40 us) after the chains are full. The launch registers of the memories' enables are in the chains, so every memory reads
   and writes at random in this case.
 
-.. list-table:: Power by group in mW, as analysed (flow-6 layout)
+.. list-table:: Power by group in mW, as analysed (closure-2)
    :header-rows: 1
 
    * - group
      - in-train workload
      - scan shift, random fill
    * - clock network (buffers, gates and clock wires)
-     - 23.2
-     - 6.4
+     - 24.3
+     - 7.0
    * - sequential (flip-flops and latches)
-     - 34.8
-     - 23.8
+     - 34.6
+     - 23.6
    * - combinational
-     - 9.4
-     - 16.5
+     - 9.1
+     - 16.2
    * - memories (estimate)
      - 21.5
-     - 37.7 (upper estimate)
+     - 37.6 (upper estimate)
    * - total
-     - 88.8
-     - 84.4
+     - 89.5
+     - 84.3
    * - total at 1.25 times
-     - 111.0
-     - 105.5
+     - 111.9
+     - 105.4
 
 Leakage is 0.03 mW in either case and is included in the groups. The in-train workload is the peak, so every drop and
 current figure below is for it, with the scan shift given beside it where it helps. The supply current of the peak is
-74.0 mA a rail as analysed and 92.5 mA at 1.25 times.
+74.6 mA a rail as analysed and 93.3 mA at 1.25 times (87.9 mA in scan shift).
 
 Memory power
 ------------
@@ -129,11 +104,12 @@ In scan shift the memory model charges the functional port and the BIST port of 
 Liberty has no condition on A_BIST_EN, which selects one of them. The shift figure for the memories is therefore about twice
 what a memory can draw, and the shift total stays below the workload's.
 
-Sign-off's power check reports 92.8 mW for the same workload: 54.4 mW sequential and 6.0 mW for the memories. It counts the
-flip-flops' clock-pin energy twice in the states where a flip-flop keeps its value, and it takes a memory read at the product
-of the A_MEN and A_REN probabilities instead of at the read rate. The causes and the hand checks are recorded with the run
-(Yellowtail-IFB runs, Power by group). At 1.25 times 92.8 mW the block's worst drop would be about 8.9 mV, and at 1.25
-times 108 mW (sign-off's flip-flop count with the memory reads corrected) about 10.4 mV, so the shares below hold either way.
+Sign-off's power check reports 93.5 mW for the same workload on closure-2 (run signoff-closure2): 54.2 mW sequential, 24.2 mW
+clock, 9.1 mW combinational and 6.0 mW for the memories. It counts the flip-flops' clock-pin energy twice in the states where a
+flip-flop keeps its value, and it takes a memory read at the product of the A_MEN and A_REN probabilities instead of at the
+read rate. The causes and the hand checks are recorded with the runs (Yellowtail-IFB runs, Power by group). Scaling the
+block's worst drop linearly, 1.25 times 93.5 mW would give about 8.1 mV, and 1.25 times 109.0 mW (sign-off's figure with the
+memory reads at the read rate) about 9.4 mV, so the shares below hold either way.
 
 Static drop and its share of the budget
 =======================================
@@ -146,10 +122,10 @@ The limit is 2% of 1.2 V (24 mV) a rail at 1.25 times the peak power, from your 
 
    * - part
      - share (mV)
-     - flow-6 layout at 1.25 times the peak, VDD and VSS (mV)
+     - closure-2 at 1.25 times the peak, VDD and VSS (mV)
    * - block, taps to cells
      - 12
-     - 8.54 and 6.29
+     - 7.75 and 7.22
    * - chip, supply to the taps, at the tap currents below
      - 12
      - your analysis
@@ -158,7 +134,7 @@ Each tap must see at most 12 mV of drop on your side at the currents of the tabl
 fed so that they stay within a few millivolts of each other. The analysis holds each tap at exactly the supply voltage, so a
 spread between the taps adds to the block's figure.
 
-.. list-table:: Block drop at 1.25 times the analysed power (flow-6 layout)
+.. list-table:: Block drop at 1.25 times the analysed power (closure-2)
    :header-rows: 1
 
    * - rail
@@ -166,15 +142,15 @@ spread between the taps adds to the block's figure.
      - worst pin
      - scan shift (mV)
    * - VDD
-     - 8.54 (0.71%)
-     - ``clkbuf_leaf_1__001282_`` at (1111.4, 631.8)
-     - 6.30
+     - 7.75 (0.65%)
+     - ``clkbuf_10_95_0__001282_`` at (2623.2, 714.9)
+     - 6.04
    * - VSS
-     - 6.29 (0.52%)
-     - ``clkbuf_12_1_0__001282_`` at (795.6, 990.7)
-     - 4.36
+     - 7.22 (0.60%)
+     - ``clkbuf_5_6_0__025080_`` at (2888.1, 1111.0)
+     - 4.45
 
-The worst pins of both rails are clock buffers.
+The worst pins of both rails in the workload are clock buffers; in scan shift they are memory read registers.
 
 Drop maps
 ---------
@@ -185,16 +161,16 @@ and the empty parts of the channels) and the black marks on the edges are the ra
 
 .. figure:: power_drop_vdd.png
 
-   VDD drop, in-train workload, flow-6 layout.
+   VDD drop, in-train workload, closure-2.
 
 .. figure:: power_drop_vss.png
 
-   VSS drop, in-train workload, flow-6 layout.
+   VSS drop, in-train workload, closure-2.
 
 Tap currents
 ============
 
-.. list-table:: Current of each tap at 1.25 times the in-train workload (flow-6 layout)
+.. list-table:: Current of each tap at 1.25 times the in-train workload (closure-2)
    :header-rows: 1
 
    * - rail
@@ -204,74 +180,73 @@ Tap currents
      - use of the DC limit
    * - VDD
      - south
-     - 712.5 to 752.5
-     - 14.23
-     - 2.2%
+     - 717.5 to 747.5
+     - 14.36
+     - 3.0%
    * - VDD
      - south
-     - 1470.0 to 1510.0
-     - 18.58
-     - 2.9%
+     - 1475.0 to 1505.0
+     - 18.71
+     - 3.9%
    * - VDD
      - south
-     - 2227.5 to 2267.5
-     - 15.93
-     - 2.5%
+     - 2232.5 to 2262.5
+     - 16.07
+     - 3.3%
    * - VDD
      - north
-     - 712.5 to 752.5
-     - 12.89
-     - 2.0%
-   * - VDD
-     - north
-     - 1470.0 to 1510.0
-     - 16.92
-     - 2.6%
-   * - VDD
-     - north
-     - 2227.5 to 2267.5
-     - 13.99
-     - 2.2%
-   * - VSS
-     - south
-     - 762.5 to 802.5
-     - 17.23
+     - 717.5 to 747.5
+     - 13.07
      - 2.7%
+   * - VDD
+     - north
+     - 1475.0 to 1505.0
+     - 17.07
+     - 3.6%
+   * - VDD
+     - north
+     - 2232.5 to 2262.5
+     - 13.98
+     - 2.9%
    * - VSS
      - south
-     - 1520.0 to 1560.0
-     - 15.58
-     - 2.4%
+     - 767.5 to 797.5
+     - 17.22
+     - 3.6%
    * - VSS
      - south
-     - 2277.5 to 2317.5
-     - 14.87
-     - 2.3%
+     - 1525.0 to 1555.0
+     - 15.89
+     - 3.3%
+   * - VSS
+     - south
+     - 2282.5 to 2312.5
+     - 14.97
+     - 3.1%
    * - VSS
      - north
-     - 762.5 to 802.5
-     - 15.96
-     - 2.5%
+     - 767.5 to 797.5
+     - 16.04
+     - 3.3%
    * - VSS
      - north
-     - 1520.0 to 1560.0
-     - 14.45
-     - 2.3%
+     - 1525.0 to 1555.0
+     - 14.80
+     - 3.1%
    * - VSS
      - north
-     - 2277.5 to 2317.5
-     - 14.45
-     - 2.3%
+     - 2282.5 to 2312.5
+     - 14.35
+     - 3.0%
 
-The six taps of a rail carry 92.5 mA together. In scan shift no tap carries more than 17.0 mA. The taps are 40 um wide in the
-flow-6 layout and 30 um wide in the closing layout closure-1, because wider TopMetal2 needs slits. The analysis takes the taps
-from the layout, so the release figures will follow. At 30 um the worst tap would use 3.9% of its limit.
+The six taps of a rail carry 93.3 mA together. In scan shift no tap carries more than 17.0 mA. Each tap is 30 um of TopMetal2,
+since wider TopMetal2 needs slits.
 
 Current density
 ===============
 
 The limit is 70% of the DC current limits of the technology LEF. The table gives the worst wire piece, via or tap connection
-of each layer and class at 1.25 times the workload (flow-6 layout); a via's use is a cut's current over the limit of one cut.
+of each layer and class at 1.25 times the workload (closure-2); a via's use is a cut's current over the limit of one cut.
 
 .. list-table:: Worst current density by layer and class
    :header-rows: 1
@@ -286,38 +261,38 @@ of each layer and class at 1.25 times the workload (flow-6 layout); a via's use 
      - rail
      - 1 mA/um
      - 7.9%
-     - 4.3%
-     - VSS, 0.035 mA in 0.44 um near (2750, 1762)
+     - 4.2%
+     - VSS, 0.035 mA in 0.44 um near (2030, 1467)
    * - Via1, Via2, Via3, Via4
      - rail stack, 2 cuts
      - 0.4 mA a cut
-     - 10.6%
-     - 6.5%
-     - VSS stack at (1670.2, 279.7)
+     - 9.1%
+     - 5.6%
+     - VSS stack at (590.2, 1761.5)
    * - Metal4
      - memory supply pin (estimate)
      - 2 mA/um
      - 4.0%
      - 3.7%
-     - VDD, 0.225 mA in 2.81 um at (1502.1, 85.6)
+     - VDD, 0.227 mA in 2.81 um at (1502.1, 85.6)
    * - Metal5
      - strap (estimate over the memories)
      - 2 mA/um
-     - 9.9%
+     - 10.0%
      - 10.2%
-     - VDD, 0.596 mA in 3.00 um at (1494.4, 1988.8)
+     - VDD, 0.603 mA in 3.00 um at (1494.4, 1988.8)
    * - TopVia1
      - rail stack, 2 cuts
      - 1.4 mA a cut
-     - 3.0%
+     - 2.6%
      - 2.2%
-     - VSS at (1670.2, 279.7)
+     - VSS at (590.2, 1761.5)
    * - TopMetal1
      - strap
      - 15 mA/um
      - 4.8%
      - 4.7%
-     - VDD, 7.14 mA in 10 um at (2210.2, 45.5)
+     - VDD, 7.21 mA in 10 um at (2210.2, 45.5)
    * - TopVia2
      - trunk to strap, 50 cuts
      - 10 mA a cut
@@ -329,13 +304,13 @@ of each layer and class at 1.25 times the workload (flow-6 layout); a via's use 
      - 16 mA/um
      - 5.0%
      - 4.8%
-     - VDD, 15.9 mA in 20 um at (2212.1, 37.7)
+     - VDD, 16.1 mA in 20 um at (2212.1, 37.7)
    * - TopMetal2
      - tap connection
      - 16 mA/um
-     - 2.9%
-     - 2.7%
-     - VDD tap at x 1470 to 1510, south
+     - 3.9%
+     - 3.5%
+     - VDD tap at x 1475 to 1505, south
 
 Estimates and limits of the analysis
 ====================================
@@ -352,7 +327,8 @@ The analysis is static. It gives no dynamic drop, and the block has no decouplin
 How the figures were made
 =========================
 
-The figures come from these runs on the flow-6 layout (``6_final.def`` and its extraction ``6_final.spef``), 4 threads:
+The figures come from these runs on closure-2 (``6_final.def`` and its extraction ``6_final.spef``), 4 threads, which
+``make signoff`` runs as ``make grid-final grid-shift``:
 
 .. list-table::
    :header-rows: 1

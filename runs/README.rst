@@ -298,3 +298,12 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0 router violations; electrical passes every item
      -
      - closure.rst
+   * - closure-2, signoff-closure2
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 8840db8, empty HOME: flow, own checks, whole sign-off
+     - +0.166 (sign-off)
+     - 0.000
+     - +0.091 (sign-off)
+     - 714 / 729
+     - 0; SIGNOFF PASS, 29 checks; own checks pass
+     - 61.64%
+     - closure.rst
