@@ -450,6 +450,13 @@ Every signal pin is a Metal2 or Metal3 rectangle at the outline. The six VDD and
 blocked, so you can route over the block between its straps (10 um wide at a 60 um pitch, with 20 um rails along the north and
 south edges). The obstructions stop short of the taps.
 
+Fill and density
+----------------
+
+The rows are filled with the kit's filler cells only. The GDS holds no metal or Activ density fill, and no sign-off run checked
+the kit's density rules on the block. Run your chip's fill over the block's outline, on every layer that your fill step
+covers, and check density at the chip; fill shapes must keep the kit's spacing to the block's wiring and may not touch it.
+
 Timing model
 ------------
 

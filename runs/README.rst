@@ -307,3 +307,12 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0; SIGNOFF PASS, 29 checks; own checks pass
      - 61.64%
      - closure.rst
+   * - release-1
+     - ``signoff run signoff/ifb.toml --release`` at cf764a7 on the build of closure-2
+     - +0.166 (sign-off)
+     - 0.000
+     - +0.091 (sign-off)
+     -
+     - SIGNOFF PASS, 30 checks, release bars, record within 2%
+     - 61.64%
+     - closure.rst

@@ -239,8 +239,32 @@ bunches, interval 55, latency 25, 130 s) and its cut kick bit, and the grid anal
 of the newly timed scan enable tree; the count was fixed and run again with ``views`` and ``check-views``, which pass with 0
 failures (three notes on ``scan_out[5]``).
 
+Release 1.0
+===========
+
+release-1 is ``signoff run signoff/ifb.toml --release`` at commit cf764a7 on the build of closure-2, in 47 minutes. cf764a7
+differs from 8840db8 only in ``runs/signoff.csv`` (signoff-closure2's figures) and a test of the hold-buffer count, so no stage
+input changed. It ends in **SIGNOFF PASS** with the release bars applied and nothing open: 30 checks passed, and the record
+check finds all 24 figures within 2% of ``runs/signoff.csv``.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 774 s
+   PASS  slack        72 of 72 items passed, 679 s
+   PASS  drc          3 of 3 items passed, 2789 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS ifb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the extra bench ``bist_fault`` does not count, so the mutants check judges the design's own bench alone: 26 of 30
+mutants (86.7%, bar 85%) and 17 of 20 control mutants (85.0%, bar 70%) are caught, with seven survivors listed in
+``tb/README.rst``. The release run leaves out the kit's extra DRC rules, which signoff-closure2 ran and passed on the same GDS.
+Neither run checks the kit's metal density rules: the block has no fill of its own beyond filler cells, and density is left to
+the chip's fill.
+
 Not checked
 ===========
 
-The ``--release`` run is recorded in *Release 1.0* below. CI (.ci/run on a clean clone, empty HOME) last ran on the landing of
+The metal density rules were checked in no run. CI (.ci/run on a clean clone, empty HOME) last ran on the landing of
 commit 8840db8 and passed in 17.8 minutes.
