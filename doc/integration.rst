@@ -785,10 +785,10 @@ pin order and hold*.
      - measured by
    * - latency from the last BPM beat to the kicks, on the final netlist
      - 25 ``clk`` cycles at 32 lanes, one bunch every 55 cycles, 512 of 512 bunches correct
-     - ``make gate-workload``, sign-off's gatesim
+     - ``make gate-workload`` in closure-2, signoff-closure2's gatesim
    * - clock insertion delay, slow corner
      - ``clk`` 1.76 to 3.06 ns (SRAM clock pins to registers), ``cfg_clk`` 0.60 to 0.70 ns, ``test_clk`` 2.36 to 3.74 ns
-     - ``make timing``
+     - ``make timing`` in closure-2
    * - worst setup and hold slack, every mode and corner
      - +0.166 ns and +0.091 ns
      - signoff-closure2

@@ -316,3 +316,12 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - SIGNOFF PASS, 30 checks, release bars, record within 2%
      - 61.64%
      - closure.rst
+   * - ci-7
+     - .ci/run on a clean clone of 6e0e8dc, empty HOME
+     - 16 of 16 steps in 987 s; 16-lane workload: latency 35, interval 55
+     -
+     -
+     -
+     -
+     -
+     - closure.rst

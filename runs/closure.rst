@@ -249,8 +249,8 @@ check finds all 24 figures within 2% of ``runs/signoff.csv``.
 
 ::
 
-   PASS  mutants      2 of 2 items passed, 774 s
    PASS  slack        72 of 72 items passed, 679 s
+   PASS  mutants      2 of 2 items passed, 774 s
    PASS  drc          3 of 3 items passed, 2789 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
            note: density was not checked
@@ -266,5 +266,6 @@ the chip's fill.
 Not checked
 ===========
 
-The metal density rules were checked in no run. CI (.ci/run on a clean clone, empty HOME) last ran on the landing of
-commit 8840db8 and passed in 17.8 minutes.
+The metal density rules were checked in no run. CI (.ci/run) passed on the landing of commit 8840db8 in 17.8 minutes, and
+ci-7 (.ci/run on a clean clone of commit 6e0e8dc, empty HOME) passed 16 of 16 steps in 987 s, the 16-lane workload among them
+at latency 35 cycles and interval 55.
