@@ -341,7 +341,7 @@ The figures come from these runs on closure-2 (``6_final.def`` and its extractio
    * - scan shift
      - the same with ``POWER_RUN=build/ifb/power/shift POWER_ACTIVITY=build/scan-sim/final/activity/shift.saif
        POWER_ACTIVITY_SCOPE=scan_flush_tb/dut/top POWER_MACRO_ACCESS=independent``
-   * - the comparison power of openroad
+   * - the comparison power of OpenROAD (run on flow-6 only, for the runs' Power by group; no figure on this page)
      - ``make power-reference`` with the same settings
 
 The report lists power by group, current density by layer and class, each tap's current and each rail's drop, and judges the

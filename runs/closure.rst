@@ -15,7 +15,7 @@ Result
 
 signoff-closure2 ends in **SIGNOFF PASS**: 29 checks passed and none failed, in every mode (func, shift, bist, capture) and at
 every corner, including the whole DRC deck with its extra rules. Its figures are in ``runs/signoff.csv`` (commit cf764a7).
-Excerpt of its report (build/signoff/report.json and the console):
+Excerpt of its console report, some lines left out:
 
 ::
 
@@ -39,7 +39,7 @@ leave the 16 ``scan_out`` outputs out; in rtl, 2,359 of 48,613 compare points (`
 20,000 random cycles and not on a proof; power takes its activity from a run without cell delays, so glitch power is left
 out; ir is static with ideal supplies at the twelve taps; lvs does not look inside the kit's two SRAM macros; the router's
 checker skips some LEF58_ENCLOSURE rules; the two multicycle paths of the scan enable rest on the scan bench's assertion, not on
-a proof; crossings does not search the shift mode or paths along the chains.
+a proof; crossings does not search the shift mode or paths along the chains; drc did not check density.
 
 The project's own checks of ``make own-checks`` on closure-2 passed: floorplan and pin order, the 16 scan chains traced in the
 final DEF (890 to 891 flops), the scan flush with the capture and its broken case, the four-state reset and its broken case,
