@@ -20,7 +20,7 @@ $(STAMP_DIR)/synth.hash: FORCE | $(STAMP_DIR)
 
 $(STAMP_DIR)/floorplan.hash: $(RESULTS_DIR)/1_synth.v FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(DIE_AREA) $(CORE_AREA) $(PLACE_SITE) $(MACRO_HALO) $(IO_PLACER_H) $(IO_PLACER_V)" \
+	  --value "$(DIE_AREA) $(CORE_AREA) $(PLACE_SITE) $(MACRO_HALO) $(NORTH_CHANNEL) $(SOUTH_CHANNEL) $(IO_PLACER_H) $(IO_PLACER_V)" \
 	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.csv $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
@@ -29,20 +29,21 @@ $(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
 	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(ROUTING_LAYER_ADJUSTMENT) $(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
-	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/floorplan_regions.tcl \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/place_anchors.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/floorplan_regions.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
 $(STAMP_DIR)/scan.hash: $(RESULTS_DIR)/3_place.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ --value "$(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
-	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_stitch.tcl \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_common.tcl \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
 $(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_scan.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
 	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
-	  $(RESULTS_DIR)/3_scan.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
-	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_sram_clock.tcl $(LAYOUT_SETTINGS) \
+	  $(RESULTS_DIR)/3_scan.odb $(RESULTS_DIR)/3_scan_chains.txt $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_sram_clock.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/cts_port_clock.tcl $(FLOW_DIR)/cts_gate_balance.tcl \
+	  $(FLOW_DIR)/scan_common.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
 $(STAMP_DIR)/groute.hash: $(RESULTS_DIR)/4_cts.odb FORCE | $(STAMP_DIR)
@@ -86,7 +87,7 @@ $(RESULTS_DIR)/3_scan.odb: $(STAMP_DIR)/scan.hash | $(REPORTS_DIR) $(LOG_DIR)
 	  || (tail -20 $(LOG_DIR)/3_scan.log; exit 1)
 	@cat $(LOG_DIR)/3_scan.time
 	@grep '^SCAN: chain' $(LOG_DIR)/3_scan.log
-$(RESULTS_DIR)/3_scan.def $(RESULTS_DIR)/3_scan.v $(RESULTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/3_scan.odb ;
+$(RESULTS_DIR)/3_scan.def $(RESULTS_DIR)/3_scan.v $(RESULTS_DIR)/3_scan_chains.txt: $(RESULTS_DIR)/3_scan.odb ;
 
 # Clock tree, timing repair and legalization
 $(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash | $(REPORTS_DIR) $(LOG_DIR)
@@ -96,7 +97,7 @@ $(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash | $(REPORTS_DIR) $(LOG_DIR)
 	  || (tail -20 $(LOG_DIR)/4_cts.log; exit 1)
 	@cat $(LOG_DIR)/4_cts.time
 	@cat $(REPORTS_DIR)/cts_summary.txt
-$(RESULTS_DIR)/4_cts.def: $(RESULTS_DIR)/4_cts.odb ;
+$(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/4_cts.odb ;
 
 # Global routing
 $(RESULTS_DIR)/5_groute.odb: $(STAMP_DIR)/groute.hash | $(REPORTS_DIR) $(LOG_DIR)

@@ -90,7 +90,8 @@ KIT_CELL_FILES := $(KIT_VERILOG_DIR)/sg13g2_stdcell.v $(KIT_VERILOG_DIR)/sg13g2_
 GATE_OPTIONS := --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads 1 --build-threads $(SIM_THREADS)
 
 NETLIST ?= build/ifb/3_scan.v
-CHAINS ?= $(dir $(NETLIST))scan_chains.txt
+# the scan stage's netlist has the chains as stitched, the later ones as ordered again after the clock tree
+CHAINS ?= $(dir $(NETLIST))$(if $(findstring 3_scan,$(notdir $(NETLIST))),3_scan_chains.txt,scan_chains.txt)
 TOP ?= ifb
 SCAN_DIR := build/scan-sim
 SCAN_SEED ?= 1
