@@ -43,6 +43,11 @@ DIE_AREA := 0 0 3030 2020
 CORE_AREA := 20 20 3010 2000
 PLACE_SITE := CoreSite
 MACRO_HALO := 5
+# Channels between the macro rows that face each other, in um
+NORTH_CHANNEL ?= 80
+SOUTH_CHANNEL ?= 80
+# Highest placement density in the north channel between FF1 and FF4, percent (100: no limit)
+NORTH_CHANNEL_DENSITY ?= 100
 IO_PLACER_H := Metal3
 IO_PLACER_V := Metal2
 
@@ -69,7 +74,7 @@ GRT_SETUP_SLACK_MARGIN ?= 0.05
 export DESIGN_NAME LANES NUM_THREADS RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR PLATFORM_DIR
 export TECH_LEF SC_LEF SLOW_LIB_FILES ADDITIONAL_LEFS ADDITIONAL_SLOW_LIBS DONT_USE_CELLS
 export RTL_FILES SDC_FILE SDC_READ_DIR SYNTH_EFFORT
-export DIE_AREA CORE_AREA PLACE_SITE MACRO_HALO IO_PLACER_H IO_PLACER_V
+export DIE_AREA CORE_AREA PLACE_SITE MACRO_HALO NORTH_CHANNEL SOUTH_CHANNEL NORTH_CHANNEL_DENSITY IO_PLACER_H IO_PLACER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
 export CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 DROUTE_END_ITER ?= 64
@@ -109,6 +114,7 @@ picture: $(REPORTS_DIR)/3_place.png
 check-floorplan: $(RESULTS_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --lef $(TECH_LEF) \
 	  --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --halo $(MACRO_HALO) \
+	  --north-channel $(NORTH_CHANNEL) --south-channel $(SOUTH_CHANNEL) \
 	  --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) --max-utilization 62 --expect-scan \
 	  --pins $(FLOW_DIR)/pins.csv
 
@@ -117,6 +123,7 @@ check-floorplan: $(RESULTS_DIR)/3_place.def
 check-pins: $(RESULTS_DIR)/2_floorplan.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/2_floorplan.def --lef $(TECH_LEF) \
 	  --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --halo $(MACRO_HALO) \
+	  --north-channel $(NORTH_CHANNEL) --south-channel $(SOUTH_CHANNEL) \
 	  --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) --expect-scan --before-placement \
 	  --pins $(FLOW_DIR)/pins.csv
 
@@ -148,6 +155,7 @@ test:
 	python3 tests/test_check_views.py
 	python3 tests/test_grid_report.py
 	python3 tests/test_hold_buffers.py
+	python3 tests/test_channel_nets.py
 
 # Hold buffers of a layout by the class of path they serve, and by the earlier layouts that hold them already.
 # Global routing writes no DEF, so its buffers count under 6_route, to which the router adds none.
@@ -157,6 +165,13 @@ HOLD_STAGES ?= 4_cts=$(RESULTS_DIR)/4_cts.def 6_route=$(RESULTS_DIR)/6_route.def
 hold-buffers: | $(REPORTS_DIR)
 	python3 scripts/hold_buffers.py $(HOLD_LAYOUT) --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) \
 	  $(foreach stage,$(HOLD_STAGES),--stage $(stage)) --report $(REPORTS_DIR)/hold_buffers.txt
+
+# Signals routed through the channel between FF1 and FF4, by the units at their ends, from a routed DEF
+CHANNEL_LAYOUT ?= $(RESULTS_DIR)/6_final.def
+.PHONY: channel-nets
+channel-nets: | $(REPORTS_DIR)
+	python3 scripts/channel_nets.py $(CHANNEL_LAYOUT) 'gen_ff\[1\]' 'gen_ff\[4\]' > $(REPORTS_DIR)/channel_nets.txt
+	head -30 $(REPORTS_DIR)/channel_nets.txt
 
 # Scan chains of the final layout, traced from its DEF
 .PHONY: check-scan
@@ -321,11 +336,16 @@ grid-shift: $(FINAL_NETLIST_FILE)
 # sign-off command. CI runs all of these checks but timing and the grid analysis.
 .PHONY: signoff own-checks
 own-checks: $(RESULTS_DIR)/6_final.gds
-	$(MAKE) check-floorplan check-scan timing reset-rtl reset-broken scan-flush-final reset-final \
+	$(MAKE) -j1 check-floorplan check-scan timing reset-rtl reset-broken scan-flush-final reset-final \
 	  equivalence-final equivalence-broken gate-workload gate-workload-broken grid-final grid-shift grid-refusals \
-	  hold-buffers views check-views
+	  hold-buffers channel-nets views check-views
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars.
+# The sign-off command reads only the synthesized netlist, the final DEF and the GDS, which the own checks leave as they
+# are, so the two run side by side once the GDS is there; the target fails if either fails.
 SIGNOFF_FLAGS ?=
-signoff: own-checks
+.PHONY: signoff-run
+signoff: $(RESULTS_DIR)/6_final.gds
+	$(MAKE) -j2 --no-print-directory own-checks signoff-run
+signoff-run: $(RESULTS_DIR)/6_final.gds
 	signoff run signoff/ifb.toml --out build/signoff $(SIGNOFF_FLAGS)

@@ -59,6 +59,12 @@ report_cts -out_file $reports/cts_tree.rpt
 
 # Clock the SRAMs ahead of their read data registers, and keep the taps through the repairs
 source $::env(FLOW_DIR)/cts_sram_clock.tcl
+
+# Hang the lane array's and the state unit's clock gates on one net
+source $::env(FLOW_DIR)/cts_gate_balance.tcl
+
+# Order the scan chains again by clock leaf
+source $::env(FLOW_DIR)/scan_reorder.tcl
 detailed_placement
 set_dont_touch [get_cells sram_clock_tap_*]
 
@@ -69,6 +75,14 @@ set_propagated_clock [all_clocks]
 set_derates
 estimate_parasitics -placement
 record_slack tree
+
+# Clock the input port registers from a tree of their own, ahead of the mean arrival, and read the port budgets again
+source $::env(FLOW_DIR)/cts_port_clock.tcl
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+set_propagated_clock [all_clocks]
+set_derates
+estimate_parasitics -placement
+record_slack ports
 
 # Repair setup, then hold with a margin for the SRAM inputs
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

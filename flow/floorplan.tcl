@@ -76,7 +76,8 @@ if {[dict size $macros] != 20} {
 
 # Rows of macros from the edges inwards: channels no narrower than planned, back-to-back gaps nearest to plan
 set macro_height [expr {[[[dict get $macros gain0] getMaster] getHeight] / double($dbu)}]
-set channel 80.0
+set channel_north $::env(NORTH_CHANNEL)
+set channel_south $::env(SOUTH_CHANNEL)
 set back_gap 10.0
 set core_top [expr {($core_y1 - $row_y0) / double($dbu)}]
 set core_bottom [expr {($core_y0 - $row_y0) / double($dbu)}]
@@ -89,10 +90,10 @@ proc from_row {y} {
   return [expr {($y - $row_y0) / double($dbu)}]
 }
 set y_n1 [row_y [expr {$core_top - $macro_height}] floor]
-set y_n2 [row_y [expr {[from_row $y_n1] - $channel - $macro_height}] floor]
+set y_n2 [row_y [expr {[from_row $y_n1] - $channel_north - $macro_height}] floor]
 set y_n3 [row_y [expr {[from_row $y_n2] - $back_gap - $macro_height}] round]
 set y_s1 [row_y $core_bottom ceil]
-set y_s2 [row_y [expr {[from_row $y_s1] + $macro_height + $channel}] ceil]
+set y_s2 [row_y [expr {[from_row $y_s1] + $macro_height + $channel_south}] ceil]
 set y_s3 [row_y [expr {[from_row $y_s2] + $macro_height + $back_gap}] round]
 set macro_rows [list \
   [list N1 $y_n1 R0 {ff0 ff1 ff2}] \
@@ -157,6 +158,18 @@ proc block_between {block lower upper} {
 }
 foreach {lower upper} {ff3 gain0 ff4 gain1 ff5 gain2 gain6 gain3 gain7 gain4 cons2 gain5 cons1 cons0} {
   block_between $block [dict get $macros $lower] [dict get $macros $upper]
+}
+
+# Cap the placement density in the north channel between FF1 and FF4. The two memories' wrappers need the channel, and
+# the logic of other units that global placement would also put there takes routing tracks that the wrappers' data
+# pins need.
+set channel_density $::env(NORTH_CHANNEL_DENSITY)
+if {$channel_density < 100} {
+  set upper [[dict get $macros ff1] getBBox]
+  set lower [[dict get $macros ff4] getBBox]
+  set blockage [odb::dbBlockage_create $block [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
+  $blockage setMaxDensity $channel_density
+  puts "FLOORPLAN: placement density in the channel between FF1 and FF4 held to $channel_density%"
 }
 
 # Report the macro places

@@ -23,6 +23,8 @@ set options [list -density $density]
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
 }
+# Hold the read-out registers of the memories in front of their data pins while placing
+source $::env(FLOW_DIR)/place_anchors.tcl
 set timing_driven $::env(GPL_TIMING_DRIVEN)
 if {$timing_driven} {
   if {[catch {global_placement -timing_driven {*}$options} message]} {
@@ -34,6 +36,8 @@ if {!$timing_driven} {
   global_placement {*}$options
 }
 puts "PLACE: global placement timing_driven=$timing_driven options=$options"
+
+place_anchors_release
 
 # Buffer the ports, then repair slew, load and fanout and legalize
 buffer_ports

@@ -7,7 +7,7 @@ import sys
 # Targets of the Yellowtail-IFB specification, section Floorplan
 DIE_UM = (3030.0, 2020.0)
 CORE_MARGIN_UM = 20.0
-CHANNEL_UM = 80.0
+CHANNEL_UM = 80.0  # the planned channel height, where the flow gives no other
 BACK_GAP_UM = 10.0
 ISLAND_EAST_UM = 130.0
 MANUFACTURING_GRID_UM = 0.005
@@ -274,6 +274,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--halo", type=float, required=True, help="macro halo of the flow, um")
+    parser.add_argument("--north-channel", type=float, default=CHANNEL_UM, help="height of the north channel, um")
+    parser.add_argument("--south-channel", type=float, default=CHANNEL_UM, help="height of the south channel, um")
     parser.add_argument("--routing-layers", required=True, help="the flow's signal layers, as Metal1-Metal5")
     parser.add_argument("--max-utilization", type=float, help="utilization target, percent")
     parser.add_argument("--expect-scan", action="store_true", help="every register must be a scan flop")
@@ -356,8 +358,10 @@ def main():
     check.expect(0 <= bottom("ff6") - core[1] < tolerance, "row S1 against the core's south edge")
     north_channel = (bottom("ff0") - top("ff3")) / um
     south_channel = (bottom("gain6") - top("ff6")) / um
-    check.expect(CHANNEL_UM <= north_channel < CHANNEL_UM + row_height, f"north channel {north_channel:.2f} um")
-    check.expect(CHANNEL_UM <= south_channel < CHANNEL_UM + row_height, f"south channel {south_channel:.2f} um")
+    check.expect(args.north_channel <= north_channel < args.north_channel + row_height,
+                 f"north channel {north_channel:.2f} um (at least {args.north_channel:g})")
+    check.expect(args.south_channel <= south_channel < args.south_channel + row_height,
+                 f"south channel {south_channel:.2f} um (at least {args.south_channel:g})")
     for upper, lower in (("ff3", "gain0"), ("gain6", "gain3")):
         low, high = (lower, upper) if bottom(lower) < bottom(upper) else (upper, lower)
         gap = (bottom(high) - top(low)) / um

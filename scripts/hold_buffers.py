@@ -15,6 +15,7 @@ CLASSES = ["scan shift", "scan enable", "falling-edge SRAM inputs", "SRAM read r
            "register to register, no logic", "other"]
 LOGIC_LIMIT = 2000
 EXAMPLES = 3
+GROUPS = 4
 
 
 def hold_names(def_path):
@@ -162,6 +163,15 @@ class Layout:
         return chosen, source, ends, through_logic
 
 
+def register_group(pin):
+    """A register or port name without bit and generate indices, for grouping."""
+    if pin is None:
+        return "none"
+    name = pin[1] if pin[0] == "PIN" else pin[0]
+    name = re.sub(r"\$.*$", "", name.replace("\\", ""))
+    return ("port " if pin[0] == "PIN" else "") + re.sub(r"\[\d+\]", "[]", name)
+
+
 def describe(name, source, ends):
     start = "none" if source is None else "/".join(source)
     return f"{name}: {start} -> " + ", ".join("/".join(end) for end in ends[:3])
@@ -199,9 +209,11 @@ def main():
     classes = {}
     examples = defaultdict(list)
     logic = Counter()
+    groups = defaultdict(Counter)
     for count, name in enumerate(holds, 1):
         chosen, source, ends, through_logic = layout.classify(name)
         classes[name] = chosen
+        groups[chosen][(register_group(source), register_group(ends[0]) if ends else "none")] += 1
         logic[chosen] += through_logic
         if len(examples[chosen]) < EXAMPLES:
             examples[chosen].append(describe(name, source, ends))
@@ -256,6 +268,9 @@ def main():
                      f"{links[(leaf, True)]} with hold buffers")
     lines.append("clock depth of the capturing flop less the launching cell, on links with hold buffers: " + ", ".join(
         f"{step:+d}: {count}" for step, count in sorted(depth_steps.items())))
+    for entry in CLASSES:
+        for (start, end), count in groups[entry].most_common(GROUPS):
+            lines.append(f"group {entry}: {count} from {start} to {end}")
     for entry in CLASSES:
         for example in examples[entry]:
             lines.append(f"example {entry}: {example}")

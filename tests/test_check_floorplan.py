@@ -40,6 +40,12 @@ def test_flipped_case_fails():
     assert "FAIL gain1 in row N3 is FS, expected N" in output
 
 
+def test_narrower_channel_fails():
+    code, output = run_check(os.path.join(CASES, "ifb_placed.def"), ["--north-channel", "110"])
+    assert code == 1, output
+    assert re.search(r"FAIL north channel 80\.\d+ um \(at least 110\)", output), output
+
+
 def pin_pattern(name):
     return re.compile(r"^(\s*- " + re.escape(name) + r" \+ NET [^;]*?\+ LAYER )(\S+)( [^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)", re.M)
 
@@ -146,6 +152,7 @@ def main():
         ("two swapped bus bits fail", test_swapped_bus_bits_fail),
         ("a pin on the wrong layer fails", test_wrong_layer_fails),
         ("a missing pin row fails", test_missing_row_fails),
+        ("a channel narrower than the flow's fails", test_narrower_channel_fails),
     ]
     for title, case in pin_cases:
         print(f"test: {title}", flush=True)
