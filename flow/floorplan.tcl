@@ -160,18 +160,6 @@ foreach {lower upper} {ff3 gain0 ff4 gain1 ff5 gain2 gain6 gain3 gain7 gain4 con
   block_between $block [dict get $macros $lower] [dict get $macros $upper]
 }
 
-# Cap the placement density in the north channel between FF1 and FF4. The two memories' wrappers need the channel, and
-# the logic of other units that global placement would also put there takes routing tracks that the wrappers' data
-# pins need.
-set channel_density $::env(NORTH_CHANNEL_DENSITY)
-if {$channel_density < 100} {
-  set upper [[dict get $macros ff1] getBBox]
-  set lower [[dict get $macros ff4] getBBox]
-  set blockage [odb::dbBlockage_create $block [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
-  $blockage setMaxDensity $channel_density
-  puts "FLOORPLAN: placement density in the channel between FF1 and FF4 held to $channel_density%"
-}
-
 # Report the macro places
 set report [open $::env(REPORTS_DIR)/floorplan_macros.txt w]
 puts $report [format "%-8s %-40s %-4s %10s %10s %10s %10s" macro instance orient x0 y0 x1 y1]
