@@ -338,7 +338,12 @@ the whole die in the half cycle before the falling edge. Table writes and the BI
 wrapper, so a write reaches the macro one cycle later than a read. The falling-edge registers have no reset. The rising-edge request
 registers are cleared by the synchronized reset, so a reset that falls inside a cycle changes A_MEN and A_WEN only at the next falling
 edge and never cuts a write short. A_DLY is tied high, and A_BIST_CLK takes the macro's clock. A table read-back takes the selected
-half from a register-selected output of each wrapper, so the table path collects a plain OR of 20 words.
+half from a register-selected output of each wrapper, so the table path collects a plain OR of 20 words. It does so in two
+register stages: the first ORs the memories that the floorplan places together (FF0 and FF3, FF1 and FF4, FF2 and FF5, the eight
+memories facing the centre band, and the six in the south channel), the second the five groups, so that one word leaves each place
+instead of every memory's word crossing the north channel. A table read is acknowledged one ``clk`` cycle later than with one
+stage; the macros are free at the same edge as before. (Release 1.1; the reason is in *Release 1.1: channel, hold buffers and
+read-back* in ``runs/``.)
 
 Ownership
 ---------

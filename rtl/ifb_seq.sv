@@ -160,6 +160,7 @@ module ifb_seq #(
   logic [1:0]  table_count_q;
   logic        table_end;
   logic        table_end_q;
+  logic        table_end_late_q;
   logic [19:0] table_select_q;
   logic        table_half_q;
   logic [31:0] table_rdata_q;
@@ -170,6 +171,7 @@ module ifb_seq #(
 
   logic [31:0] macro_wdata_q;
   logic        macro_upper_q;
+  logic [4:0][31:0] readback_group_q;
   logic [31:0] table_half_data;
 
   // marker port registers
@@ -530,20 +532,41 @@ module ifb_seq #(
   assign readback_select = table_select_q;
   assign readback_upper = table_half_q;
 
+  // The memories lie across the whole die, so the read-back is gathered in two register stages. The first combines the
+  // memories that the floorplan places together (the specification's Floorplan section: the north channel's west, centre
+  // and east parts, the centre band, and the south channel), so that only one word leaves each place; the second
+  // combines the five groups. The access is reported two cycles after the macros are free, when the word is in the
+  // second stage. Indices: gain memories 0 to 7, feedforward memories 8 to 15, constrained memories 16 to 19.
+  always_ff @(posedge clk) begin
+    readback_group_q[0] <= readback_data[8] | readback_data[11];
+    readback_group_q[1] <= readback_data[9] | readback_data[12];
+    readback_group_q[2] <= readback_data[10] | readback_data[13];
+    readback_group_q[3] <= readback_data[0] | readback_data[1] | readback_data[2] | readback_data[3] | readback_data[4]
+                           | readback_data[5] | readback_data[16] | readback_data[17];
+    readback_group_q[4] <= readback_data[6] | readback_data[7] | readback_data[14] | readback_data[15]
+                           | readback_data[18] | readback_data[19];
+  end
+
   always_comb begin
     table_half_data = '0;
-    for (int macro = 0; macro < 20; macro++) begin
-      table_half_data = table_half_data | readback_data[macro];
+    for (int group = 0; group < 5; group++) begin
+      table_half_data = table_half_data | readback_group_q[group];
     end
   end
 
-  // Register the read data, as the memories lie across the whole die. The access is reported one cycle after the
-  // macros are free.
   always_ff @(posedge clk) begin
     table_rdata_q <= table_half_data;
   end
 
-  assign table_done = table_refused_q || table_end_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_end_late_q <= 1'b0;
+    end else begin
+      table_end_late_q <= table_end_q;
+    end
+  end
+
+  assign table_done = table_refused_q || table_end_late_q;
   assign table_rdata = table_refused_q ? '0 : table_rdata_q;
   assign table_refused = table_refused_q;
 
