@@ -1,12 +1,14 @@
 # Anchors for global placement
 #
-# Registers that read an SRAM's output register are held in front of that SRAM's data pins while the rest is placed,
-# so that the logic between is placed there too, and only its narrow result leaves the channel:
+# Registers that read a feedforward memory's output register are held in front of that memory's data pins while the
+# rest is placed, so that the logic between is placed there too, and only its narrow result leaves the channel. Only the
+# feedforward memories' read-out was seen to cross the crowded channel; the gain and constrained memories' wrappers are left
+# to placement (see the record of release 1.1):
 #  - the feedforward read-out: bit i of a kicker's field comes from data bits i, 16+i, 32+i and 48+i of its memory,
 #    and its register (and the kicker's control bits) is held at the mean position of those four pins;
 #  - each wrapper's BIST check registers, with each quarter's mismatch flag at the mean position of its 16 pins;
 #  - each wrapper's read-back select registers, at the middle of its data pins;
-#  - the table read register, which gathers the read-back of all twenty memories for the register port, at the top of
+#  - the table read register, which gathers the read-back groups of the memories for the register port, at the top of
 #    the centre band in the west column gap, the gap that leads to the register port's logic. Read-back from the east
 #    half then crosses the band rather than the channel between the north rows.
 # The anchors are FIRM during global placement and are released afterwards, so that legalization and repair may move
@@ -79,6 +81,9 @@ foreach macro [$block getInsts] {
   }
   # Names keep the netlist's escapes; match on the plain form
   set wrapper [string map {.gen_macro.u_macro {} \\ {}} [$macro getName]]
+  if {![regexp {^gen_ff\[(\d+)\]} $wrapper -> kicker]} {
+    continue
+  }
   incr wrappers
 
   # BIST check: each quarter's mismatch flag by its 16 pins, the shared check registers by the middle
@@ -107,19 +112,18 @@ foreach macro [$block getInsts] {
   }
 
   # Feedforward read-out of a kicker's memory
-  if {[regexp {^gen_ff\[(\d+)\]} $wrapper -> kicker]} {
-    for {set bit 0} {$bit < 16} {incr bit} {
-      lassign [pin_front $macro [list $bit [expr {16 + $bit}] [expr {32 + $bit}] [expr {48 + $bit}]]] x y
-      if {$bit < 14} {
-        anchor "u_seq.feedforward_q\[[expr {14 * $kicker + $bit}]\]\$_DFFE_PP_" $x $y
-      } elseif {$kicker < 6} {
-        anchor "u_seq.control_q\[[expr {2 * $kicker + $bit - 14}]\]\$_DFFE_PP_" $x $y
-      } elseif {$kicker == 6 && $bit == 14} {
-        anchor "u_seq.control_q\[12\]\$_DFFE_PP_" $x $y
-      }
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lassign [pin_front $macro [list $bit [expr {16 + $bit}] [expr {32 + $bit}] [expr {48 + $bit}]]] x y
+    if {$bit < 14} {
+      anchor "u_seq.feedforward_q\[[expr {14 * $kicker + $bit}]\]\$_DFFE_PP_" $x $y
+    } elseif {$kicker < 6} {
+      anchor "u_seq.control_q\[[expr {2 * $kicker + $bit - 14}]\]\$_DFFE_PP_" $x $y
+    } elseif {$kicker == 6 && $bit == 14} {
+      anchor "u_seq.control_q\[12\]\$_DFFE_PP_" $x $y
     }
   }
 }
+
 # Table read register
 set west_macro [$block findInst {gen_gain\[0\].u_gain.gen_macro.u_macro}]
 set centre_macro [$block findInst {gen_gain\[1\].u_gain.gen_macro.u_macro}]
@@ -139,7 +143,7 @@ if {$table_registers != 32} {
   error "ANCHOR: found $table_registers table read registers, expected 32"
 }
 
-puts "ANCHOR: [llength $anchored] registers held, the read-out of $wrappers memories and the table read register"
+puts "ANCHOR: [llength $anchored] registers held, the read-out of $wrappers feedforward memories and the table read register"
 
 proc place_anchors_release {} {
   global anchored
