@@ -46,6 +46,13 @@ if {$routed && $::env(GRT_REPAIR)} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
+  # The incremental route only fits the changed nets around the others. Route every net again, with the same rounds
+  # against congestion, so that the repaired netlist is routed as a whole.
+  set routed [expr {![catch {global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -early_end 1 \
+    -congestion_report_file $reports/groute_congestion.rpt} message]}]
+  if {!$routed} {
+    puts "GROUTE: global routing after repair failed: $message"
+  }
 }
 
 # Wire length by layer
