@@ -2,8 +2,9 @@
 #
 # Registers that read a feedforward memory's output register are held in front of that memory's data pins while the
 # rest is placed, so that the logic between is placed there too, and only its narrow result leaves the channel. Only the
-# feedforward memories' read-out was seen to cross the crowded channel; the gain and constrained memories' wrappers are left
-# to placement (see the record of release 1.1):
+# read-out of the feedforward memories in the north rows (FF0 to FF5) was seen to cross the crowded channel; FF6 and FF7 in
+# the south channel and the gain and constrained memories' wrappers are left to placement, since anchors there only moved
+# logic into the south channel (see the record of release 1.1):
 #  - the feedforward read-out: bit i of a kicker's field comes from data bits i, 16+i, 32+i and 48+i of its memory,
 #    and its register (and the kicker's control bits) is held at the mean position of those four pins;
 #  - each wrapper's BIST check registers, with each quarter's mismatch flag at the mean position of its 16 pins;
@@ -81,7 +82,7 @@ foreach macro [$block getInsts] {
   }
   # Names keep the netlist's escapes; match on the plain form
   set wrapper [string map {.gen_macro.u_macro {} \\ {}} [$macro getName]]
-  if {![regexp {^gen_ff\[(\d+)\]} $wrapper -> kicker]} {
+  if {![regexp {^gen_ff\[(\d+)\]} $wrapper -> kicker] || [[$macro getBBox] yMin] < [[$block getCoreArea] yMax] / 2} {
     continue
   }
   incr wrappers
@@ -143,7 +144,7 @@ if {$table_registers != 32} {
   error "ANCHOR: found $table_registers table read registers, expected 32"
 }
 
-puts "ANCHOR: [llength $anchored] registers held, the read-out of $wrappers feedforward memories and the table read register"
+puts "ANCHOR: [llength $anchored] registers held, the read-out of $wrappers feedforward memories in the north rows and the table read register"
 
 proc place_anchors_release {} {
   global anchored
