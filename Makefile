@@ -44,7 +44,7 @@ CORE_AREA := 20 20 3010 2000
 PLACE_SITE := CoreSite
 MACRO_HALO := 5
 # Channels between the macro rows that face each other, in um
-NORTH_CHANNEL ?= 80
+NORTH_CHANNEL ?= 110
 SOUTH_CHANNEL ?= 80
 IO_PLACER_H := Metal3
 IO_PLACER_V := Metal2
@@ -52,7 +52,7 @@ IO_PLACER_V := Metal2
 # Placement
 MIN_ROUTING_LAYER := Metal1
 MAX_ROUTING_LAYER := Metal5
-PLACE_DENSITY ?= 0.78
+PLACE_DENSITY ?= 0.72
 GPL_TIMING_DRIVEN ?= 1
 GPL_ROUTABILITY_DRIVEN ?= 1
 
