@@ -3,8 +3,9 @@
 # The port budgets count from the mean clock arrival at the registers, and the minimum input delay is 0 from there.
 # A register that an input port reaches through buffers only is captured by its own clock at the late (derated) arrival,
 # while the data leave at the early arrival of the reference, so a register clocked at the mean needs the derates'
-# spread as data delay, which hold repair gives it as buffers. These registers get a small tree of their own, tapped from
-# the main tree where the arrival puts their clock a tenth of the mean earlier than the mean, which is about the spread
+# spread as data delay, which hold repair gives it as buffers. These registers, as far as they lie together (within
+# 600 um of their median: the BPM inputs), get a small tree of their own, tapped from the main tree where the arrival puts
+# their clock a tenth of the mean earlier than the mean, which is about the spread
 # of the 5% derates at either end. Sign-off's clock window for port registers (300 ps of the mean) holds at every
 # corner.
 #
@@ -15,6 +16,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set port_fanout 8
 set port_lead_share 0.1
+set port_reach_um 600
 source $::env(FLOW_DIR)/scan_common.tcl
 
 proc port_net_driver {net} {
@@ -110,6 +112,29 @@ foreach bterm [$block getBTerms] {
 if {[dict size $registers] == 0} {
   error "PORTCLK: no input port registers found"
 }
+
+# Keep to the registers around the median of them all, where the BPM inputs land. A register far from there (the markers,
+# the kick limits at the east edge) would pull a branch across the die, and come late with a slow edge; those stay on the
+# main tree.
+set xs {}
+set ys {}
+dict for {name entry} $registers {
+  lassign [centre [lindex $entry 0]] x y
+  lappend xs $x
+  lappend ys $y
+}
+set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+set reach [expr {$port_reach_um * $dbu}]
+set kept [dict create]
+dict for {name entry} $registers {
+  lassign [centre [lindex $entry 0]] x y
+  if {abs($x - $median_x) + abs($y - $median_y) <= $reach} {
+    dict set kept $name $entry
+  }
+}
+puts "PORTCLK: [dict size $kept] of [dict size $registers] port registers within $port_reach_um um of their median"
+set registers $kept
 
 set mean [mean_clock_arrival clk]
 set target [expr {$mean * (1.0 - $port_lead_share)}]
