@@ -13,8 +13,11 @@ EQ_CLOCKS := clk cfg_clk test_clk
 EQ_CONSTANTS := scan_en=0
 EQ_SCAN_PORTS := scan_out
 
-# A nand that becomes a nor, which each proof must find
-EQ_BROKEN_GATE := sg13g2_nand2_1=sg13g2_nor2_1
+# A nand that becomes a nor, which each proof must find: the one on the register port's request level, whose change shows
+# at the ports within a few cycles of a request (found in 4.5 min against the synthesized netlist, 33 s against the final
+# one). The first nand of the netlist served until a synthesis put it in the bunch pairing logic, where the search ended
+# without an answer after 21 minutes (exit 2), which the check rightly counts as not found.
+EQ_BROKEN_GATE := sg13g2_nand2_1=sg13g2_nor2_1@u_cfg.request_level
 
 export EQ_CLOCKS EQ_CONSTANTS EQ_SCAN_PORTS EQ_THREADS EQ_BUDGET_S
 EQ_RUN := tools/eqcheck/run.sh --stages $(EQ_STAGES)

@@ -12,8 +12,9 @@ def parse_args():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT",
                         help="an output port that becomes an inner wire")
-    parser.add_argument("--swap-cell", metavar="FROM=TO",
-                        help="give the first instance of cell FROM the cell TO, which must have the same pins")
+    parser.add_argument("--swap-cell", metavar="FROM=TO[@NET]",
+                        help="give the first instance of cell FROM (the first on NET, where given) the cell TO, which "
+                             "must have the same pins")
     return parser.parse_args()
 
 
@@ -54,13 +55,17 @@ def remove_ports(text, top, ports):
 
 
 def swap_cell(text, swap):
-    old, _, new = swap.partition("=")
-    match = re.search(r"^(\s*)" + re.escape(old) + r"(\s+)(\S+)(\s*\()", text, re.MULTILINE)
-    if not match or not new:
-        raise SystemExit(f"copy_netlist: no instance of {old} to change")
-    print(f"copy_netlist: instance {match.group(3)} changed from {old} to {new}")
-    return text[:match.start()] + match.group(1) + new + match.group(2) + match.group(3) + match.group(4) \
-        + text[match.end():]
+    """FROM=TO or FROM=TO@NET: change the master of the first FROM instance, or of the first that connects to NET."""
+    change, _, near = swap.partition("@")
+    old, _, new = change.partition("=")
+    pattern = re.compile(r"^(\s*)" + re.escape(old) + r"(\s+)(\S+)(\s*\()([^;]*);", re.MULTILINE)
+    for match in pattern.finditer(text):
+        if near and not re.search(r"[(\s]\\?" + re.escape(near) + r"\s*\)", match.group(5)):
+            continue
+        print(f"copy_netlist: instance {match.group(3)} changed from {old} to {new}")
+        return text[:match.start()] + match.group(1) + new + match.group(2) + match.group(3) + match.group(4) \
+            + text[match.start(5):]
+    raise SystemExit(f"copy_netlist: no instance of {old} to change" + (f" on net {near}" if near else ""))
 
 
 def main():
