@@ -3,21 +3,21 @@ ifb,bench_bunch_interval_cycles,55
 ifb,bench_lanes,32
 ifb,bench_latency_cycles,25
 ifb,bench_train_bunches,512
-ifb,bench_train_end_ns,2.32621e+06
-ifb,bench_train_start_ns,2.10066e+06
-ifb,cell_area_um2,1.93276e+06
+ifb,bench_train_end_ns,2.34528e+06
+ifb,bench_train_start_ns,2.11972e+06
+ifb,cell_area_um2,1.94505e+06
 ifb,core_area_um2,5.90994e+06
 ifb,die_area_um2,6.1206e+06
 ifb,die_aspect,1.5
 ifb,excepted_endpoints,2742
 ifb,exceptions,34
-ifb,hold_slack_ns,0.090692
+ifb,hold_slack_ns,0.104042
 ifb,latency_margin_cycles,5
 ifb,max_delays_ns,8
 ifb,multicycles,3
 ifb,period_ns,8
-ifb,power_mw,93.5246
-ifb,setup_slack_ns,0.165929
-ifb,synth_cells,102095
-ifb,timed_endpoints,148074
-ifb,wire_length_um,8.82074e+06
+ifb,power_mw,93.6746
+ifb,setup_slack_ns,0.241501
+ifb,synth_cells,102770
+ifb,timed_endpoints,149513
+ifb,wire_length_um,8.76416e+06
