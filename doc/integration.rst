@@ -416,7 +416,7 @@ tap passes through a gap in the block's outer VDD trunk with 5 um to spare on ei
 Supply enters only at six VDD and six VSS pins on TopMetal2, three a rail on each of the north and south edges (a quarter, half
 and three quarters along, VDD 25 um west and VSS 25 um east of each point, 30 um wide). Connect them to the chip's TopMetal2 rails. Of the 2% (24 mV) of drop allowed a rail at 1.25 times the peak
 power, the block takes 12 mV from its taps to its cells and your rails may take 12 mV up to the taps. The peak is the in-train
-workload (89.5 mW on the release layout closure-2), and the current of each tap, the block's drop and its drop maps are given in
+workload (89.3 mW on closure-3, the layout of release 1.1), and the current of each tap, the block's drop and its drop maps are given in
 *Yellowtail-IFB power and supply integrity*.
 
 Views
@@ -471,8 +471,9 @@ and hold checks where sign-off bounds them by one ``clk`` period, ``scan_in`` ca
 scan path has, and the multicycle path from ``scan_en`` to the falling-edge registers is lost. At the chip, constrain these
 ports as the mode files do.
 
-``scan_out[5]`` comes from a register on ``cfg_clk`` (the end of chain 5), so its arcs start at ``cfg_clk`` and ``test_clk``, while the functional
-budget of the scan outputs names ``clk``. ``make check-views`` lists it as a note.
+``scan_out[4]`` comes from a register on ``cfg_clk`` (the end of chain 4 in closure-3; chain 5 up to release 1.0), so its arcs
+start at ``cfg_clk`` and ``test_clk``, while the functional budget of the scan outputs names ``clk``. ``make check-views`` lists it
+as a note. Which chain ends on the ``cfg_clk`` side follows from the stitch: take it from the views of your layout.
 
 Constraints
 -----------
@@ -601,7 +602,8 @@ The host writes the gain, feedforward and constrained gain tables through the re
 3. Lower ``cfg_req``.
 4. The block lowers ``cfg_ack``. Raise ``cfg_req`` for the next access only after ``cfg_ack`` is seen low.
 
-An access takes about five ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``. Each 64-bit table word is written as two halves, bits
+An access takes about five ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``; from release 1.1 a table read takes one ``clk``
+cycle more inside the block, which the handshake absorbs. Each 64-bit table word is written as two halves, bits
 31:0 at the even address and bits 63:32 at the odd one.
 
 .. list-table::
@@ -681,12 +683,13 @@ modes are:
 Scan chains
 -----------
 
-There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. The scan pins lie on the south edge in
-the order ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, eastwards. A lockup latch
-(sg13g2_dllrq_1) stands where a chain passes from a rising-edge flop to the falling-edge flops of the memory wrappers, after the
-chain's first flop, and where chain 5 passes from the ``clk`` side to the 90 flops of the ``cfg_clk`` side. Lockup latches add no
-shift cycle. The lengths below are those of layout run closure-2 (``scan_chains.txt`` of the run, which lists every flop in order).
-The flow stitches the chains again in each layout run, so take the lengths from the ``scan_chains.txt`` that comes with your views.
+There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and ordered again by clock leaf once
+the clock tree is built. The scan pins lie on the south edge in the order ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``,
+``scan_out[0]`` to ``scan_out[15]``, eastwards. A lockup latch (sg13g2_dllrq_1) stands where a chain passes from a rising-edge
+flop to the falling-edge flops of the memory wrappers, after the chain's first flop, and where chain 4 passes from the ``clk``
+side to the 90 flops of the ``cfg_clk`` side. Lockup latches add no shift cycle. The lengths below are those of layout run
+closure-3, the layout of release 1.1 (``scan_chains.txt`` of the run, which lists every flop in order). The flow stitches the
+chains again in each layout run, so take the lengths from the ``scan_chains.txt`` that comes with your views.
 
 .. list-table::
    :header-rows: 1
@@ -694,20 +697,21 @@ The flow stitches the chains again in each layout run, so take the lengths from 
    * - chains
      - flops
      - lockup latch after flop
-   * - 0 to 3, 6 to 13
-     - 891
+   * - 0 to 3, 7 to 10, 12 to 14
+     - 901
      - 1
    * - 4
-     - 891
+     - 901
+     - 811 (``clk`` to ``cfg_clk`` side)
+   * - 5, 6, 11
+     - 901
      - none
-   * - 5
-     - 891
-     - 1, and 801 (``clk`` to ``cfg_clk`` side)
-   * - 14, 15
-     - 890
+   * - 15
+     - 900
      - 1
 
-That is 14,254 flops in all.
+That is 14,415 flops in all (14,254 up to release 1.0; release 1.1 adds 161 registers, the 160 of the table read-back's first
+stage and one that delays the table acknowledge, and the chain of the ``cfg_clk`` side moved from 5 to 4).
 
 Shift and capture
 -----------------
@@ -773,9 +777,9 @@ The places of the macros are given in the table of section Outline and origin.
 Figures
 =======
 
-The figures below come from the release layout closure-2 (``make signoff`` in a clean clone of commit 8840db8) and its whole
-sign-off run signoff-closure2, which ended in SIGNOFF PASS, recorded in *Closure: tap pins, port buffers, scan enable timing,
-pin order and hold*.
+The figures below come from the layout of release 1.1, closure-3 (``make signoff`` in a clean clone of commit dc62220), and its
+whole sign-off run signoff-closure3, which ended in SIGNOFF PASS, recorded in *Release 1.1: channel, hold buffers and
+read-back*.
 
 .. list-table::
    :header-rows: 1
@@ -785,16 +789,16 @@ pin order and hold*.
      - measured by
    * - latency from the last BPM beat to the kicks, on the final netlist
      - 25 ``clk`` cycles at 32 lanes, one bunch every 55 cycles, 512 of 512 bunches correct
-     - ``make gate-workload`` in closure-2, signoff-closure2's gatesim
+     - ``make gate-workload`` in closure-3, signoff-closure3's gatesim
    * - clock insertion delay, slow corner
-     - ``clk`` 1.76 to 3.06 ns (SRAM clock pins to registers), ``cfg_clk`` 0.60 to 0.70 ns, ``test_clk`` 2.36 to 3.74 ns
-     - ``make timing`` in closure-2
+     - ``clk`` 1.87 to 3.00 ns (SRAM clock pins to registers), ``cfg_clk`` 0.59 to 0.69 ns, ``test_clk`` 2.40 to 3.60 ns
+     - ``make timing`` in closure-3
    * - worst setup and hold slack, every mode and corner
-     - +0.166 ns and +0.091 ns
-     - signoff-closure2
+     - +0.242 ns and +0.104 ns
+     - signoff-closure3
    * - power, in-train workload and scan shift (typical corner)
-     - 89.5 mW and 84.3 mW (*Yellowtail-IFB power and supply integrity*); sign-off's 93.5 mW
-     - ``make grid-final grid-shift`` on closure-2, signoff-closure2
+     - 89.3 mW and 84.4 mW (*Yellowtail-IFB power and supply integrity*); sign-off's 93.7 mW
+     - ``make grid-final grid-shift`` on closure-3, signoff-closure3
    * - static drop at 1.25 times the peak, block only
-     - 7.75 mV (VDD) and 7.22 mV (VSS) of the block's 12 mV
+     - 8.41 mV (VDD) and 6.71 mV (VSS) of the block's 12 mV
      - ``make grid-final``, and sign-off's ir check

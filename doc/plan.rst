@@ -460,7 +460,8 @@ DFT
 ===
 
 Every register is a scan flop. There are 16 scan chains (``scan_in[i]`` to ``scan_out[i]``), balanced to within 2% of each other
-and stitched by placement. A chain changes clock domain only through a lockup latch (sg13g2_dllrq_1) and never ends on a
+and stitched by placement. Once the clock tree is built, each chain is ordered again by clock leaf, keeping its flops, lockups and
+ends (release 1.1), so that most links join two flops on one leaf. A chain changes clock domain only through a lockup latch (sg13g2_dllrq_1) and never ends on a
 synchronizer's first stage. The clock gates are sg13g2_slgcp_1 with ``scan_en`` on the test enable. They gate the lane array, the
 state unit, the BIST controller and the memory wrappers' registers when these are idle. In the RTL the scan ports are declared and
 ``scan_out`` is driven low; the chains are stitched after placement.
@@ -486,7 +487,7 @@ Back-to-back rows stand 10 um apart.
    * - N1 (north edge)
      - R0
      - FF0 FF1 FF2
-     - north channel (80 um)
+     - north channel (110 um; 80 um up to release 1.0)
    * - N2
      - MX
      - FF3 FF4 FF5
@@ -494,7 +495,7 @@ Back-to-back rows stand 10 um apart.
    * - N3
      - R0
      - G0 G1 G2
-     - centre band (652 um)
+     - centre band (622 um; 652 um up to release 1.0)
    * - S3
      - MX
      - G3 G4 G5
@@ -513,8 +514,11 @@ the allocation unit around them and the kick output registers between them and t
 band and both column gaps. Each lane group sits nearest its gain memory's pins behind one transport register, and G6 and G7 reach
 their lane groups in the gaps.
 
-The vertical sizes follow from the macro height of 191.34 um. Six rows take 1148.0 um, the two channels 160 um and the two
-back-to-back gaps 20 um, so the centre band keeps 1980 - 1328.0 = 652.0 um of the core height.
+The vertical sizes follow from the macro height of 191.34 um. Six rows take 1148.0 um, the two channels 190 um (110 um north,
+80 um south) and the two back-to-back gaps 20 um, so the centre band keeps 1980 - 1358.0 = 622.0 um of the core height. Up to
+release 1.0 both channels were 80 um and the band 652 um. The north channel was widened in release 1.1, because six feedforward
+memories face it with their data, write and BIST pins, and the global routes of the 80 um channel overflowed between FF1 and FF4
+even once their read-out was placed in front of the pins (*Release 1.1: channel, hold buffers and read-back* in ``runs/``).
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,54 @@ over the cells and the memories, and Metal1 rails. Your chip's rails connect to 
 each operating case, the block's own static drop and grid currents, the current of every tap, and the share of the drop
 budget that is left for your rails.
 
-Every figure on this page comes from the layout closure-2 (the release layout, built from a clean clone with ``make signoff``),
+Release 1.1
+===========
+
+The layout of release 1.1, closure-3, was analysed the same way by ``make grid-final grid-shift`` in its own checks; the grid
+is unchanged. These are its figures, against closure-2's (release 1.0):
+
+.. list-table:: closure-3 (release 1.1) against closure-2 (release 1.0), typical corner, 1.25 times the analysed power
+   :header-rows: 1
+
+   * - figure
+     - closure-2
+     - closure-3
+   * - in-train workload, analysed power
+     - 89.5 mW
+     - 89.3 mW (65.1 internal, 24.2 switching)
+   * - scan shift with random fill, analysed power
+     - 84.3 mW
+     - 84.4 mW
+   * - block drop, in-train workload (VDD / VSS)
+     - 7.75 / 7.22 mV
+     - 8.41 / 6.71 mV
+   * - block drop, scan shift (VDD / VSS)
+     - 6.04 / 4.45 mV
+     - 6.04 / 4.56 mV
+   * - worst current density, metal
+     - 10.2% (Metal5, scan shift)
+     - 10.2% (Metal5, scan shift)
+   * - worst current density, vias
+     - 9.1%
+     - 10.9% (Via1 to Via4, in-train workload)
+   * - worst tap current
+     - 18.71 mA (3.9%)
+     - 18.50 mA (3.9%)
+   * - sign-off power
+     - 93.5 mW
+     - 93.7 mW (run signoff-closure3)
+
+The in-train workload stays the peak. The VDD drop rose by 0.66 mV and moved to a clock buffer south-east of the centre band
+(``clkbuf_6_15_0`` at 2398, 700 um), where the allocation unit now reaches at the lower placement density; it keeps 3.6 mV of
+the block's 12 mV share. Nothing about the grid was changed to win it back.
+
+The detailed tables, the tap currents and the drop maps further down are closure-2's; they were not redrawn for closure-3. The
+tap currents of closure-3 lie between 12.4 and 18.5 mA (``make grid-final grid-shift`` in closure-3's own checks).
+
+Release 1.0
+===========
+
+Every figure from here on comes from the layout closure-2 (the release layout of 1.0, built from a clean clone with ``make signoff``),
 at the typical corner (1.2 V, 25 C), with the wires extracted from the routed layout and the activity of the final netlist
 simulated gate by gate. Drop and current are judged at 1.25 times the analysed power. The grid analysis of the earlier layouts
 flow-6 (40 um taps) and closure-1 gave figures within 1.3 mV of these; closure-1's are the same to the last digit.

@@ -325,3 +325,87 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      - closure.rst
+   * - base-1
+     - ``make gds`` at 727b1f5 on the replaced machine, 8 threads: the flow of 1.0 again
+     - -0.950 (global routing, repaired)
+     - -8.571
+     - +0.100
+     - 714 / 729
+     - hold buffers 2,643 by class as closure-2
+     -
+     - release_1_1.rst
+   * - expA to expM
+     - flow to global routing with read-out anchors, chain reorder, port clock tree, gate balance, channel 80 to 140 um,
+       table register anchor, density caps, the read-back in two stages, on 4 to 8 threads
+     - -0.245 to +0.337
+     -
+     -
+     - 30 / 58 (expD) to 258 / 276 (expA)
+     -
+     -
+     - release_1_1.rst
+   * - so-func
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL with the read-back in two stages
+     -
+     -
+     -
+     -
+     - PASS; mutants 27 of 30 and 18 of 20 with the extra bench
+     -
+     - release_1_1.rst
+   * - expN, expQ, expS, expT, expU
+     - the release flow's candidates: density 0.72 and 0.68, a full global route after its repair, 100 um, global routing
+       without timing, chains leaf by nearest leaf
+     - -1.936 to +0.249
+     -
+     -
+     - 18 / 29 (expN, 5 threads) to 80 / 128
+     -
+     -
+     - release_1_1.rst
+   * - flow-18
+     - ``make gds`` at e81ff44 in the working build, 8 threads; sign-off's slack and electrical on it
+     - ECO +0.061
+     - 0.000
+     - ECO +0.052
+     - 75 / 107
+     - final DEF byte for byte closure-3's; slack 72 of 72, electrical 37 of 37
+     - 59.62% (placed)
+     - release_1_1.rst
+   * - closure-3a
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of e81ff44, empty HOME; stopped
+     -
+     -
+     -
+     - 75 / 107
+     - sign-off's clocks check failed: 16 clock pins at 304 ps (limit 150 ps); own checks stopped at the equivalence check's
+       broken case (no answer in 21 minutes)
+     -
+     - release_1_1.rst
+   * - flow-19
+     - ``make gds`` at dc62220 in the working build, 7 threads
+     - ECO +0.065
+     - 0.000
+     - ECO +0.050
+     - 82 / 135
+     - final DEF byte for byte closure-3's; hold buffers 1,609
+     - 59.62% (placed)
+     - release_1_1.rst
+   * - lanes16-1
+     - ``make bench-lanes16`` at dc62220
+     - latency 35, interval 55
+     -
+     -
+     -
+     -
+     -
+     - release_1_1.rst
+   * - ci-9
+     - .ci/run on a clean clone of bf2cad6, empty HOME
+     - 16 of 16 steps in 1032 s
+     -
+     -
+     -
+     -
+     -
+     - release_1_1.rst
