@@ -409,3 +409,21 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      - release_1_1.rst
+   * - closure-3, signoff-closure3
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of dc62220, empty HOME; own checks finished after bf2cad6
+     - +0.242 (sign-off)
+     - 0.000
+     - +0.104 (sign-off)
+     - 82 / 135
+     - SIGNOFF PASS, 29 checks; own checks pass; hold buffers 1,609
+     - 62.03%
+     - release_1_1.rst
+   * - release-2
+     - ``signoff run signoff/ifb.toml --release`` at b156008 on the build of closure-3
+     - +0.242 (sign-off)
+     - 0.000
+     - +0.104 (sign-off)
+     -
+     - SIGNOFF PASS, 30 checks, release bars, record within 2%
+     - 62.03%
+     - release_1_1.rst

@@ -485,7 +485,21 @@ itself ended in an error, since its own-check half had stopped at the broken cas
 **ci-9** is ``.ci/run`` on a clean clone of bf2cad6 with an empty HOME: 16 of 16 steps passed in 1032 s, among them the
 equivalence check with the new broken case and the 16-lane workload.
 
-**release-2** is ``signoff run signoff/ifb.toml --release`` at commit b156008 on closure-3's build. It had not ended when this was written.
+**release-2** is ``signoff run signoff/ifb.toml --release`` at commit b156008 on closure-3's build (b156008 changes no stage input of
+dc62220), 51 minutes:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1178 s
+   PASS  drc          3 of 3 items passed, 2806 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS ifb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Without the extra bench ``bist_fault`` the same seven mutants survive as at release-1 (26 of 30 and 17 of 20, listed in
+``tb/README.rst``). The release leaves out the kit's extra DRC rules, which signoff-closure3 ran and passed on the same GDS;
+no run checked density.
 
 Before and after
 ================
