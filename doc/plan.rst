@@ -518,7 +518,7 @@ The vertical sizes follow from the macro height of 191.34 um. Six rows take 1148
 80 um south) and the two back-to-back gaps 20 um, so the centre band keeps 1980 - 1358.0 = 622.0 um of the core height. Up to
 release 1.0 both channels were 80 um and the band 652 um. The north channel was widened in release 1.1, because six feedforward
 memories face it with their data, write and BIST pins, and the global routes of the 80 um channel overflowed between FF1 and FF4
-even once their read-out was placed in front of the pins (*Release 1.1: channel, hold buffers and read-back* in ``runs/``).
+even once their read-out was placed in front of the pins (runs expE and expK; *Release 1.1: channel, hold buffers and read-back* in ``runs/``).
 
 .. list-table::
    :header-rows: 1

@@ -576,6 +576,14 @@ Not done
 - The lane array's and the state unit's gated trees were not merged below the gates, and the ``cfg_clk`` tree was not balanced
   against the ``clk`` tree under ``test_clk``.
 - The power page's detailed tables and drop maps are closure-2's; closure-3's summary is in its *Release 1.1* section.
+- Found on a last read of the changes, not removed: ``flow/cts_port_clock.tcl`` and ``flow/cts_gate_balance.tcl`` each carry
+  their own copies of a net's driver and load count, although ``flow/scan_common.tcl`` (which the first one sources) and
+  ``flow/cts_sram_clock.tcl`` already have them; the port registers' tree picks its registers by a fixed 600 um around their
+  median, which suits this floorplan only; the equivalence check's broken case is chosen by the RTL net name
+  ``u_cfg.request_level`` and stops with a message if a later RTL renames it. Merging the copies changes a stage input, and no
+  run was left to show the layout unchanged.
+- The misses above are not rows of ``signoff/pending``: the sign-off command takes a row only under one of its checks, and only
+  while something under it fails, and it refused ``ifb:groute:overflow`` with SIGNOFF ERROR.
 - The chain reorder leaves its link buffers where the chains jump between leaves; its order was not tuned for wire (run expU tried
   the nearest leaf and was not kept).
 
