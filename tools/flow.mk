@@ -20,14 +20,14 @@ $(STAMP_DIR)/synth.hash: FORCE | $(STAMP_DIR)
 
 $(STAMP_DIR)/floorplan.hash: $(RESULTS_DIR)/1_synth.v FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(DIE_AREA) $(CORE_AREA) $(PLACE_SITE) $(MACRO_HALO) $(NORTH_CHANNEL) $(SOUTH_CHANNEL) $(IO_PLACER_H) $(IO_PLACER_V)" \
+	  --value "$(DIE_AREA) $(CORE_AREA) $(PLACE_SITE) $(MACRO_HALO) $(NORTH_CHANNEL) $(SOUTH_CHANNEL) $(EAST_INSET) $(BLOCK_C2_POCKET) $(C2_BACK_TO_BACK) $(IO_PLACER_H) $(IO_PLACER_V)" \
 	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.csv $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
 $(STAMP_DIR)/place.hash: $(RESULTS_DIR)/2_floorplan.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(ROUTING_LAYER_ADJUSTMENT) $(DONT_USE_CELLS)" \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(PLACE_ROUTING_RESERVES) $(GPL_SEED) $(GPL_RC_METRIC) $(GPL_INFLATION) $(ROUTING_LAYER_ADJUSTMENT) $(ROUTING_LAYER_ADJUSTMENTS) $(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/place_anchors.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/floorplan_regions.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
@@ -48,7 +48,7 @@ $(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_scan.odb FORCE | $(STAMP_DIR)
 
 $(STAMP_DIR)/groute.hash: $(RESULTS_DIR)/4_cts.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(GRT_REPAIR) $(GRT_SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(GRT_EARLY_END) $(GRT_REPAIR) $(GRT_SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/floorplan_regions.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
@@ -123,7 +123,7 @@ $(STAMP_DIR)/route.hash: $(RESULTS_DIR)/5_groute.odb FORCE | $(STAMP_DIR)
 
 $(STAMP_DIR)/eco.hash: $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route_slow.spef $(RESULTS_DIR)/6_route_fast.spef FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DROUTE_END_ITER) $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DROUTE_END_ITER) $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(ECO_SPLIT) $(DONT_USE_CELLS)" \
 	  $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route_slow.spef $(RESULTS_DIR)/6_route_fast.spef $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS) $(FAST_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
@@ -146,9 +146,23 @@ $(RESULTS_DIR)/6_route.odb: $(STAMP_DIR)/route.hash | $(REPORTS_DIR) $(LOG_DIR)
 # Timing ECO on the extracted routes
 $(RESULTS_DIR)/6_eco.odb: $(STAMP_DIR)/eco.hash | $(REPORTS_DIR) $(LOG_DIR)
 	@echo "eco: $(LAYOUT_TOOL), $(NUM_THREADS) threads"
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) /usr/bin/time -f "eco wall %e s, peak %M KB" -o $(LOG_DIR)/6_eco.time \
+ifeq ($(ECO_SPLIT),1)
+	ECO_PHASE=hold ECO_CORNERS=fast ECO_INPUT=$(RESULTS_DIR)/6_route.odb LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
+	  /usr/bin/time -f "eco hold wall %e s, peak %M KB" -o $(LOG_DIR)/6_eco_hold.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/6_eco_hold.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/6_eco_hold.log; exit 1)
+	@cat $(LOG_DIR)/6_eco_hold.time
+	@cat $(REPORTS_DIR)/eco_summary_hold.txt
+	ECO_PHASE=full ECO_CORNERS=slow ECO_INPUT=$(RESULTS_DIR)/6_eco_hold.odb LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
+	  /usr/bin/time -f "eco wall %e s, peak %M KB" -o $(LOG_DIR)/6_eco.time \
 	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/6_eco.log; exit 1)
+else
+	ECO_PHASE=full ECO_CORNERS="slow fast" ECO_INPUT=$(RESULTS_DIR)/6_route.odb LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
+	  /usr/bin/time -f "eco wall %e s, peak %M KB" -o $(LOG_DIR)/6_eco.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/6_eco.log; exit 1)
+endif
 	@cat $(LOG_DIR)/6_eco.time
 	@cat $(REPORTS_DIR)/eco_summary.txt
 
