@@ -3,15 +3,22 @@
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(NUM_THREADS)
 
-# Load the routed design at the slow and fast corners, with the wires extracted from its DEF and scaled to each corner
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_SLOW_LIBS)] {
-  read_liberty -corner slow $lib
+# Load the routed design at the session's corners, with the wires extracted from its DEF and scaled to each corner. The
+# release flow takes slow and fast in one session. With ECO_SPLIT, a fast session repairs hold first and a slow session
+# then repairs the rest, because port budgets that follow the tree mix the corners' latencies in a session of both.
+set corners $::env(ECO_CORNERS)
+define_corners {*}$corners
+if {"slow" in $corners} {
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_SLOW_LIBS)] {
+    read_liberty -corner slow $lib
+  }
 }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_FAST_LIBS)] {
-  read_liberty -corner fast $lib
+if {"fast" in $corners} {
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_FAST_LIBS)] {
+    read_liberty -corner fast $lib
+  }
 }
-read_db $::env(RESULTS_DIR)/6_route.odb
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 set_propagated_clock [all_clocks]
@@ -25,11 +32,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-read_spef -corner slow $::env(RESULTS_DIR)/6_route_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_route_fast.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_route_$corner.spef
+}
 
 set reports $::env(REPORTS_DIR)
-set summary [open $reports/eco_summary.txt w]
+set summary [open $reports/[expr {$::env(ECO_PHASE) eq "hold" ? "eco_summary_hold.txt" : "eco_summary.txt"}] w]
 proc record_slack {step} {
   global summary
   set line [format "%-8s setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f" $step \
@@ -43,6 +51,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # Repair limits, hold with a margin at both corners, and setup, then route the changed nets
 global_route -start_incremental
+
+# Repair hold alone at the fast corner, and leave the rest to the slow session
+if {$::env(ECO_PHASE) eq "hold"} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  global_route -end_incremental
+  record_slack repaired
+  close $summary
+  write_db $::env(RESULTS_DIR)/6_eco_hold.odb
+  exit
+}
 
 # Repair the limits with no cell weaker than sg13g2_buf_2. A sg13g2_buf_1 that this repair put on a net through the crowded
 # channel between FF1 and FF4 drove 325.8 fF at sign-off's slow corner once the ECO's own route had detoured the net, over

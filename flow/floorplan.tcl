@@ -118,10 +118,21 @@ foreach entry $macro_rows {
     switch $column {
       west {set x $row_x0}
       centre {set x [to_grid [expr {($core_width - $width) / 2.0}] $row_x0 $site_width $dbu round]}
-      east {set x [to_grid [expr {$core_width - $width}] $row_x0 $site_width $dbu floor]}
+      east {set x [to_grid [expr {$core_width - $width - $::env(EAST_INSET)}] $row_x0 $site_width $dbu floor]}
     }
     place_on_grid $inst $x $y $orient
   }
+}
+
+# C2 is shorter than the gain memories. With C2_BACK_TO_BACK, put it back to back with G5, so that the room left over lies
+# in the channel where the pins of C2 and C3 face each other, not in a pocket without pins under G5.
+if {$::env(C2_BACK_TO_BACK)} {
+  set cons2 [dict get $macros cons2]
+  set top [[[dict get $macros gain5] getBBox] yMin]
+  set y [row_y [expr {($top - $row_y0) / double($dbu) - $back_gap - [[$cons2 getMaster] getHeight] / double($dbu)}] floor]
+  $cons2 setPlacementStatus PLACED
+  place_on_grid $cons2 [[$cons2 getBBox] xMin] $y R0
+  puts "FLOORPLAN: C2 back to back with G5"
 }
 
 # Centre band between the rows S3 and N3
@@ -140,8 +151,13 @@ place_on_grid $cons1 $x [row_y [expr {$middle - $back_gap / 2.0 - $cons_height /
 
 # Give every macro its halo and cut the rows around it
 set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+# With EAST_INSET, the halo of the east column reaches the core's edge, so that the strip there has no rows and carries wires only.
 dict for {name inst} $macros {
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  set east_halo $halo
+  if {$::env(EAST_INSET) > 0 && $name in {ff2 ff5 gain2 gain5 cons2 cons3}} {
+    set east_halo [expr {$core_x1 - [[$inst getBBox] xMax]}]
+  }
+  odb::dbBox_create $inst $halo $halo $east_halo $halo
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
@@ -158,6 +174,15 @@ proc block_between {block lower upper} {
 }
 foreach {lower upper} {ff3 gain0 ff4 gain1 ff5 gain2 gain6 gain3 gain7 gain4 cons2 gain5 cons1 cons0} {
   block_between $block [dict get $macros $lower] [dict get $macros $upper]
+}
+
+# With BLOCK_C2_POCKET, keep the pocket over C2 free of cells. It has no macro pins, and its only ways out are its west mouth
+# and the strip at the die's east edge.
+if {$::env(BLOCK_C2_POCKET)} {
+  set low [[dict get $macros cons2] getBBox]
+  set high [[dict get $macros gain5] getBBox]
+  odb::dbBlockage_create $block [$low xMin] [$low yMax] [$low xMax] [$high yMin]
+  puts "FLOORPLAN: pocket over C2 blocked"
 }
 
 # Report the macro places

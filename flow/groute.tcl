@@ -27,7 +27,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set routed [expr {![catch {global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -early_end 1 \
+set routed [expr {![catch {global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -early_end $::env(GRT_EARLY_END) \
   -congestion_report_file $reports/groute_congestion.rpt} message]}]
 if {!$routed} {
   puts "GROUTE: global routing failed: $message"
@@ -48,7 +48,7 @@ if {$routed && $::env(GRT_REPAIR)} {
   global_route -end_incremental
   # The incremental route only fits the changed nets around the others. Route every net again, with the same rounds
   # against congestion, so that the repaired netlist is routed as a whole.
-  set routed [expr {![catch {global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -early_end 1 \
+  set routed [expr {![catch {global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -early_end $::env(GRT_EARLY_END) \
     -congestion_report_file $reports/groute_congestion.rpt} message]}]
   if {!$routed} {
     puts "GROUTE: global routing after repair failed: $message"

@@ -17,11 +17,27 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# With PLACE_ROUTING_RESERVES, the placer's own global routes keep the layer reserves of global routing
+if {$::env(PLACE_ROUTING_RESERVES)} {
+  foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Place globally, timing-driven unless that fails to converge
 set density $::env(PLACE_DENSITY)
 set options [list -density $density]
+if {$::env(GPL_SEED) ne ""} {
+  lappend options -random_seed $::env(GPL_SEED)
+}
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
+  if {$::env(GPL_RC_METRIC) ne ""} {
+    lappend options -routability_target_rc_metric $::env(GPL_RC_METRIC)
+  }
+  if {$::env(GPL_INFLATION) ne ""} {
+    lappend options -routability_inflation_ratio_coef $::env(GPL_INFLATION)
+  }
 }
 # Hold the read-out registers of the memories in front of their data pins while placing
 source $::env(FLOW_DIR)/place_anchors.tcl
