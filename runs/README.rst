@@ -427,3 +427,39 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - SIGNOFF PASS, 30 checks, release bars, record within 2%
      - 62.03%
      - release_1_1.rst
+   * - expV to expI3
+     - global routing: trials on the overflow after release 1.1 (settings off in the release flow)
+     - -1.703 to +0.485
+     -
+     -
+     - Metal3 / Metal5: 4 / 10 (expF1) to 143 / 235 (expZ1)
+     -
+     -
+     - overflow_after_1_1.rst
+   * - expD1
+     - global routing, placement density 0.65 alone, 8 threads
+     - -0.246
+     - -0.313
+     - +0.124
+     - 21 / 29
+     -
+     -
+     - overflow_after_1_1.rst
+   * - expF1
+     - GDS: density 0.65, 110 um south channel, placer with the layer reserves, 100 router rounds (groute on 4 threads)
+     - +0.015 (ECO)
+     - 0.000
+     - +0.059 (ECO)
+     - 4 / 10
+     - hold buffers 2,184
+     - 62.36%
+     - overflow_after_1_1.rst
+   * - expF1s, so-F1s
+     - expF1 with ``ECO_SPLIT=1``; ``signoff run --only slack,electrical``
+     - +0.204 (sign-off)
+     -
+     - +0.106 (sign-off)
+     - 4 / 10
+     - slack 72 of 72, electrical 37 of 37; hold buffers 1,638
+     - 62.23%
+     - overflow_after_1_1.rst

@@ -1,0 +1,235 @@
+Global-route overflow after release 1.1
+#######################################
+
+Release 1.1 (commit b156008, layout closure-3) signs off, but its global routes still overflow at the 1.0 layer reserves
+(0.15 on Metal1 to Metal5): 26, 45, 82, 48 and 135 gcells on Metal1 to Metal5, which the congestion report places on the die
+edge east of C2 and G5 (88), at the mouth of the south channel by FF6 and G6 (78) and in the band beside C0 (65). This record
+follows the trials that looked for the causes on the same RTL, outline, power grid and reserves. None of them is in the release
+flow. Each setting below is a Makefile variable that is off by default (commit 62a5c58), so release 1.1 builds as before.
+
+Each run is the flow from synthesis to global routing in a build folder of its own, judged as in the record of release 1.1 by
+the overflowing gcells of each layer after the repair on the global routes.
+
+What crosses the east die edge
+==============================
+
+The core ends 20 um inside the die's east edge, and the east column of memories stands flush with the core, so the margin is the
+only way north and south on Metal2 and Metal4 past C3, C2 and G5. In closure-3's routed DEF, 151 nets have vertical wire in
+that margin beside C2 and G5 (y 330 to 700 um). 122 of them reach a cell in the pocket between C2 and G5. C2 is 72.6 um
+shorter than the gain memories and stands on row S2's bottom edge with its pins facing south, so it leaves an 82 um pocket
+under G5 that faces no pins. Closure-3 placed 3,121 cells there, 147 of them registers of the allocation unit, and the pocket's
+only ways out are its west mouth and the margin.
+
+The router alone
+================
+
+On closure-3's clock-tree database, the first global route (before repair) leaves 295 overflowing gcell layers with the
+release flow's 30 rounds and early end, 269 with 100 rounds and no early end, and 295 at a higher effort setting. Routing effort
+is not the cause.
+
+Runs at global routing
+======================
+
+Settings are given against the release flow. The overflow is gcells by layer; where names the congestion report's gcells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - settings
+     - overflow Metal1 / 2 / 3 / 4 / 5
+     - setup after repair (ns)
+     - where
+   * - closure-3
+     - 8
+     - the release flow
+     - 26 / 45 / 82 / 48 / 135
+     - +0.245
+     - east die edge 88, south channel mouth 78, band beside C0 65
+   * - expV
+     - 8
+     - ``PLACE_ROUTING_RESERVES=1``
+     - 24 / 47 / 109 / 48 / 127
+     - +0.096
+     - south channel mouth 92, east die edge 88, band beside C0 52
+   * - expW
+     - 4
+     - as expV, ``SOUTH_CHANNEL=110``
+     - 4 / 44 / 26 / 47 / 72
+     - -0.462
+     - east die edge 89, band beside C0 24, south channel mouth 0
+   * - expX
+     - 8
+     - ``SOUTH_CHANNEL=110 BLOCK_C2_POCKET=1``
+     - 18 / 5 / 139 / 9 / 266
+     - -0.381
+     - east die edge 27; the corridor between G5 and C1 about 230
+   * - expZ1
+     - 8
+     - as expX, ``PLACE_ROUTING_RESERVES=1``
+     - 25 / 47 / 143 / 51 / 235
+     - -0.200
+     - east die edge 86, corridor between G5 and C1 about 160
+   * - expZ2
+     - 4
+     - as expZ1, ``GPL_RC_METRIC=0.9``
+     - 28 / 6 / 137 / 8 / 153
+     - -0.299
+     - corridor between G5 and C1, band beside C0 35, east die edge 33
+   * - expA
+     - 8
+     - ``SOUTH_CHANNEL=110 EAST_INSET=20``
+     - 22 / 68 / 94 / 72 / 160
+     - +0.251
+     - east die edge 68 (each gcell of the wider strip 1 to 4 tracks over), corridor between G5 and C1
+   * - expB
+     - 4
+     - as expA, ``PLACE_ROUTING_RESERVES=1``
+     - 22 / 33 / 109 / 54 / 170
+     - -0.195
+     - as expA
+   * - expD1
+     - 8
+     - ``PLACE_DENSITY=0.65``
+     - 10 / 1 / 21 / 0 / 29
+     - -0.246
+     - band beside C0 21, south channel by FF7 13; east die edge and south channel mouth 0
+   * - expD2, expE1
+     - 4, 8
+     - ``PLACE_DENSITY=0.65 SOUTH_CHANNEL=110 PLACE_ROUTING_RESERVES=1``
+     - 0 / 0 / 11 / 0 / 16
+     - -1.126
+     - band beside C0 10; the two runs are identical
+   * - expE2
+     - 4
+     - as expE1 without ``PLACE_ROUTING_RESERVES``
+     - 5 / 1 / 12 / 1 / 24
+     - -1.703
+     - band beside C0 17, FF1-FF4 channel 8
+   * - expF1
+     - 4
+     - as expE1, ``GRT_CONGESTION_ITERATIONS=100 GRT_EARLY_END=0``
+     - 0 / 0 / 4 / 0 / 10
+     - -1.126
+     - 14 gcells, each one track over: corridor between C0 and G2 where it meets the east column gap, corridor between G5
+       and C1 by C1's east end, FF1-FF4 channel 1
+   * - expF2
+     - 4
+     - as expF1, ``GPL_RC_METRIC=0.9``
+     - 1 / 0 / 8 / 1 / 23
+     - -0.202
+     - band beside C0 10, corridor between G5 and C1 8, FF1-FF4 channel 7
+   * - expF3
+     - 4
+     - as expF1, ``BLOCK_C2_POCKET=1``
+     - 4 / 0 / 11 / 1 / 42
+     - +0.256
+     - band beside C0 39
+   * - expG1
+     - 4
+     - as expF1, ``PLACE_DENSITY=0.63``
+     - 3 / 0 / 12 / 0 / 17
+     - +0.130
+     - FF1-FF4 channel 6, band beside C0 5
+   * - expG2, expG3
+     - 4
+     - as expF1, ``GPL_SEED=2`` and ``3``
+     - 2 / 2 / 13 / 0 / 21 and 4 / 17 / 23 / 17 / 35
+     - +0.274, -0.039
+     - band beside C0 14 and 30, mouth of the pocket over C2 14, east die edge 0 and 34
+   * - expH1 to expH3
+     - 4
+     - as expF1, ``GPL_INFLATION=4``, seeds 1 to 3
+     - 0 / 0 / 17 / 0 / 34, 1 / 0 / 12 / 1 / 43, 2 / 17 / 29 / 17 / 38
+     - -0.041, +0.197, +0.376
+     - FF1-FF4 channel, band beside C0, east die edge 34 in the third
+   * - expI1 to expI3
+     - 4
+     - as expF1, ``C2_BACK_TO_BACK=1``, seeds 1 to 3
+     - 3 / 0 / 20 / 2 / 42, 7 / 0 / 21 / 1 / 38, 5 / 0 / 23 / 1 / 36
+     - +0.479, +0.269, +0.485
+     - band beside C0, corridor between G5 and C1, FF1-FF4 channel; east die edge 0 in all three
+
+What the runs show
+==================
+
+The mouth of the south channel by FF6 and G6 is the north channel's case again: the pins of both rows face an 80 um channel.
+A 110 um channel removed that overflow in every run that had it.
+
+The die edge east of C2 and G5 follows the pocket over C2. Blocking the pocket (expX) cut the edge from 88 to 27 gcells but
+sent the allocation unit into the corridors beside C0 and C1. An east column 20 um in from the core's edge (expA) only drew more
+nets up the wider strip. With C2 back to back with G5 (expI1 to expI3), the spare room lies in the channel where the pins of
+C2 and C3 face each other, and the edge was clear in all three draws.
+
+The placement density is the largest lever. At 0.72 the allocation unit and the lanes heap up around C0 and C1 (the band's
+cells fill 64.5% of its room in closure-3, the channels' 39%), and the corridors between C0 and G2 and between C1 and G5 then run
+full on Metal1, Metal3 and Metal5. At 0.65, against a least feasible density of 0.626, every run left 14 to 103 overflowing
+gcell layers, against 336 in closure-3. Lower (0.63) and steeper swelling of crowded cells (``GPL_INFLATION=4``) were not better. What is left in expF1 is
+through traffic: across the corridor between C0 and G2 at x 2,232 to 2,297 um, Metal3 and Metal5 carry 13 to 18 wires on 17
+tracks in every gcell, and Metal2 and Metal4 only 3 to 10 on 15 to 18. Padding the cells within 15 um of the overflowing gcells and routing again
+gave 13, 15 and 20 layers in three rounds, so spreading the local cells does not clear it.
+
+The draw moves the rest. Three seeds at the settings of expF1 gave 14, 38 and 96 overflowing gcell layers, and three at those
+of expI1 gave 67, 67 and 65. The thread count did not change the result in these runs (expD2 on 4 threads and expE1 on 8 give
+the same figures at every stage reported). No setting tried reaches zero.
+
+To GDS at a density of 0.65
+===========================
+
+expF1 was taken on to GDS on 8 threads. The ECO lifted setup from -0.564 to +0.015 ns on the kit's extraction. It also found
+170 hold misses, the worst on ``kick_bunch[11]`` at -0.332 ns, and added 1,522 hold buffers. The layout has 2,184 hold buffers,
+1,137 of them on port paths (764 on ``u_alloc.kick_q`` to ``kick_data``, which closure-3 did not need), and 1,955,368 um2 of
+cells (62.36%).
+
+Those kick buffers come from the ECO's two corners. The port budgets follow the tree's latency, and a session with both
+corners loaded mixes them. On expF1's routed database, ``kick_bunch[11]`` misses hold at the fast corner by 0.114 ns in the
+ECO's session, with an output external delay of 1.250 ns. With the fast corner alone the same path meets hold by 0.074 ns, with
+1.062 ns. ``ECO_SPLIT=1`` repairs hold in a session of the fast corner alone and then the rest at the slow corner:
+
+.. list-table:: ECO in one session of both corners against ECO_SPLIT=1
+   :header-rows: 1
+
+   * - layout
+     - hold buffers added by the ECO
+     - hold buffers in all
+     - cell area (um2)
+     - utilization
+   * - expF1 (one session)
+     - 1,522
+     - 2,184
+     - 1,955,368
+     - 62.36%
+   * - expF1s (split)
+     - 666 + 310
+     - 1,638
+     - 1,951,191
+     - 62.23%
+   * - closure-3 (one session)
+     - 905
+     - 1,609
+     - 1,945,051
+     - 62.03%
+   * - closure-3 split
+     - 1,282 + 8
+     - 1,994
+     - 1,947,865
+     - 62.12%
+
+On expF1s, ``signoff run --only slack,electrical`` (run so-F1s, 645 s) passes both, with 72 of 72 and 37 of 37 items: setup
++0.204 ns, hold +0.106 ns. On closure-3's routed database the split adds more hold buffers than the single session. A likely
+reason, not checked, is that the fast session reads the flow's constraints with the test controls free, which hold paths that
+sign-off's modes leave out, while the mixed latencies of the single session had hidden some of them. The split was not made the
+default, and release 1.1 keeps its ECO.
+
+Not done
+========
+
+- No setting reached zero overflow, so the goal of release 1.1 is still not met, and release 1.1 keeps closure-3's overflow.
+- Every layout at a density of 0.65 came out larger than closure-3: the utilization stays over the 62% rule.
+- Only expF1 was taken to GDS. The settings of expI1, with the best setup after repair and no overflow on the die edge, were not.
+- The project's floorplan check holds the plan. It refuses C2 back to back with G5 (row S2 no longer shares one bottom edge)
+  and an inset east column (not flush with the core's edge). Neither rule was changed.
+- closure-3 with ``ECO_SPLIT=1`` was not taken through sign-off.
+- The runs were made in a working copy whose scripts carried these settings under the names that 62a5c58 commits. Run ver-1
+  rebuilt expF1's global routes from a clean clone of that commit (see the table of runs).
