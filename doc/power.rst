@@ -48,16 +48,13 @@ The in-train workload stays the peak. The VDD drop rose by 0.66 mV and moved to 
 (``clkbuf_6_15_0`` at 2398, 700 um), where the allocation unit now reaches at the lower placement density; it keeps 3.6 mV of
 the block's 12 mV share. Nothing about the grid was changed to win it back.
 
-The detailed tables, the tap currents and the drop maps further down are closure-2's; they were not redrawn for closure-3. The
-tap currents of closure-3 lie between 12.4 and 18.5 mA (``make grid-final grid-shift`` in closure-3's own checks).
+Analysis of release 1.1
+=======================
 
-Release 1.0
-===========
-
-Every figure from here on comes from the layout closure-2 (the release layout of 1.0, built from a clean clone with ``make signoff``),
-at the typical corner (1.2 V, 25 C), with the wires extracted from the routed layout and the activity of the final netlist
-simulated gate by gate. Drop and current are judged at 1.25 times the analysed power. The grid analysis of the earlier layouts
-flow-6 (40 um taps) and closure-1 gave figures within 1.3 mV of these; closure-1's are the same to the last digit.
+Every figure from here on comes from the layout closure-3 (the release layout of 1.1, built from a clean clone with ``make
+signoff``), at the typical corner (1.2 V, 25 C), with the wires extracted from the routed layout and the activity of the final
+netlist simulated gate by gate. Drop and current are judged at 1.25 times the analysed power. closure-2's figures (release 1.0)
+stand in the table above. The earlier layouts flow-6 (40 um taps) and closure-1 gave figures within 1.3 mV of closure-2's.
 
 Operating cases
 ===============
@@ -72,34 +69,34 @@ Two cases draw the most current:
   (40 us) after the chains are full. The launch registers of the memories' enables are in the chains, so every memory reads
   and writes at random in this case.
 
-.. list-table:: Power by group in mW, as analysed (closure-2)
+.. list-table:: Power by group in mW, as analysed (closure-3)
    :header-rows: 1
 
    * - group
      - in-train workload
      - scan shift, random fill
    * - clock network (buffers, gates and clock wires)
-     - 24.3
-     - 7.0
+     - 23.3
+     - 6.5
    * - sequential (flip-flops and latches)
-     - 34.6
-     - 23.6
+     - 35.1
+     - 23.7
    * - combinational
-     - 9.1
-     - 16.2
+     - 9.3
+     - 16.5
    * - memories (estimate)
      - 21.5
-     - 37.6 (upper estimate)
+     - 37.7 (upper estimate)
    * - total
-     - 89.5
-     - 84.3
+     - 89.3
+     - 84.4
    * - total at 1.25 times
-     - 111.9
-     - 105.4
+     - 111.6
+     - 105.5
 
 Leakage is 0.03 mW in either case and is included in the groups. The in-train workload is the peak, so every drop and
 current figure below is for it, with the scan shift given beside it where it helps. The supply current of the peak is
-74.6 mA a rail as analysed and 93.3 mA at 1.25 times (87.9 mA in scan shift).
+74.4 mA a rail as analysed and 93.0 mA at 1.25 times (87.9 mA in scan shift).
 
 Memory power
 ------------
@@ -151,12 +148,13 @@ In scan shift the memory model charges the functional port and the BIST port of 
 Liberty has no condition on A_BIST_EN, which selects one of them. The shift figure for the memories is therefore about twice
 what a memory can draw, and the shift total stays below the workload's.
 
-Sign-off's power check reports 93.5 mW for the same workload on closure-2 (run signoff-closure2): 54.2 mW sequential, 24.2 mW
-clock, 9.1 mW combinational and 6.0 mW for the memories. It counts the flip-flops' clock-pin energy twice in the states where a
+Sign-off's power check reports 93.7 mW for the same workload on closure-3 (run signoff-closure3) and reported 93.5 mW on
+closure-2 (run signoff-closure2), there split into 54.2 mW sequential, 24.2 mW clock, 9.1 mW combinational and 6.0 mW for the
+memories. It counts the flip-flops' clock-pin energy twice in the states where a
 flip-flop keeps its value, and it takes a memory read at the product of the A_MEN and A_REN probabilities instead of at the
-read rate. The causes and the hand checks are recorded with the runs (Yellowtail-IFB runs, Power by group). Scaling the
-block's worst drop linearly, 1.25 times 93.5 mW would give about 8.1 mV, and 1.25 times 109.0 mW (sign-off's figure with the
-memory reads at the read rate) about 9.4 mV, so the shares below hold either way.
+read rate. The causes and the hand checks are recorded with the runs (Yellowtail-IFB runs, Power by group). Scaling
+closure-3's worst drop linearly, 1.25 times 93.7 mW would give about 8.8 mV, and 1.25 times 109.0 mW (sign-off's figure on
+closure-2 with the memory reads at the read rate) about 10.3 mV, so the shares below hold either way.
 
 Static drop and its share of the budget
 =======================================
@@ -169,10 +167,10 @@ The limit is 2% of 1.2 V (24 mV) a rail at 1.25 times the peak power, from your 
 
    * - part
      - share (mV)
-     - closure-2 at 1.25 times the peak, VDD and VSS (mV)
+     - closure-3 at 1.25 times the peak, VDD and VSS (mV)
    * - block, taps to cells
      - 12
-     - 7.75 and 7.22
+     - 8.41 and 6.71
    * - chip, supply to the taps, at the tap currents below
      - 12
      - your analysis
@@ -181,7 +179,7 @@ Each tap must see at most 12 mV of drop on your side at the currents of the tabl
 fed so that they stay within a few millivolts of each other. The analysis holds each tap at exactly the supply voltage, so a
 spread between the taps adds to the block's figure.
 
-.. list-table:: Block drop at 1.25 times the analysed power (closure-2)
+.. list-table:: Block drop at 1.25 times the analysed power (closure-3)
    :header-rows: 1
 
    * - rail
@@ -189,15 +187,16 @@ spread between the taps adds to the block's figure.
      - worst pin
      - scan shift (mV)
    * - VDD
-     - 7.75 (0.65%)
-     - ``clkbuf_10_95_0__001282_`` at (2623.2, 714.9)
+     - 8.41 (0.70%)
+     - ``clkbuf_6_15_0__010262_`` at (2397.8, 699.8)
      - 6.04
    * - VSS
-     - 7.22 (0.60%)
-     - ``clkbuf_5_6_0__025080_`` at (2888.1, 1111.0)
-     - 4.45
+     - 6.71 (0.56%)
+     - rail pin of the filler ``FILLER_288_5968`` at (2885.8, 1111.3)
+     - 4.56
 
-The worst pins of both rails in the workload are clock buffers; in scan shift they are memory read registers.
+The worst VDD pin is the same clock buffer in both cases. The worst VSS pins are rail pins of filler cells, which share the
+Metal1 rails with the logic: east of C0 in the workload, and at (2453.3, 861.8) in scan shift.
 
 Drop maps
 ---------
@@ -208,16 +207,16 @@ and the empty parts of the channels) and the black marks on the edges are the ra
 
 .. figure:: power_drop_vdd.png
 
-   VDD drop, in-train workload, closure-2.
+   VDD drop, in-train workload, closure-3.
 
 .. figure:: power_drop_vss.png
 
-   VSS drop, in-train workload, closure-2.
+   VSS drop, in-train workload, closure-3.
 
 Tap currents
 ============
 
-.. list-table:: Current of each tap at 1.25 times the in-train workload (closure-2)
+.. list-table:: Current of each tap at 1.25 times the in-train workload (closure-3)
    :header-rows: 1
 
    * - rail
@@ -228,22 +227,22 @@ Tap currents
    * - VDD
      - south
      - 717.5 to 747.5
-     - 14.36
+     - 14.22
      - 3.0%
    * - VDD
      - south
      - 1475.0 to 1505.0
-     - 18.71
+     - 18.50
      - 3.9%
    * - VDD
      - south
      - 2232.5 to 2262.5
-     - 16.07
+     - 16.05
      - 3.3%
    * - VDD
      - north
      - 717.5 to 747.5
-     - 13.07
+     - 13.10
      - 2.7%
    * - VDD
      - north
@@ -253,47 +252,47 @@ Tap currents
    * - VDD
      - north
      - 2232.5 to 2262.5
-     - 13.98
+     - 14.04
      - 2.9%
    * - VSS
      - south
      - 767.5 to 797.5
-     - 17.22
-     - 3.6%
+     - 17.04
+     - 3.5%
    * - VSS
      - south
      - 1525.0 to 1555.0
-     - 15.89
+     - 15.62
      - 3.3%
    * - VSS
      - south
      - 2282.5 to 2312.5
-     - 14.97
+     - 15.05
      - 3.1%
    * - VSS
      - north
      - 767.5 to 797.5
-     - 16.04
-     - 3.3%
+     - 16.12
+     - 3.4%
    * - VSS
      - north
      - 1525.0 to 1555.0
-     - 14.80
+     - 14.76
      - 3.1%
    * - VSS
      - north
      - 2282.5 to 2312.5
-     - 14.35
+     - 14.39
      - 3.0%
 
-The six taps of a rail carry 93.3 mA together. In scan shift no tap carries more than 17.0 mA. Each tap is 30 um of TopMetal2,
+The six taps of a rail carry 93.0 mA together. In scan shift no tap carries more than 17.0 mA. Each tap is 30 um of TopMetal2,
 since wider TopMetal2 needs slits.
 
 Current density
 ===============
 
 The limit is 70% of the DC current limits of the technology LEF. The table gives the worst wire piece, via or tap connection
-of each layer and class at 1.25 times the workload (closure-2); a via's use is a cut's current over the limit of one cut.
+of each layer and class at 1.25 times the workload (closure-3); a via's use is a cut's current over the limit of one cut.
 
 .. list-table:: Worst current density by layer and class
    :header-rows: 1
@@ -307,21 +306,21 @@ of each layer and class at 1.25 times the workload (closure-2); a via's use is a
    * - Metal1
      - rail
      - 1 mA/um
-     - 7.9%
-     - 4.2%
-     - VSS, 0.035 mA in 0.44 um near (2030, 1467)
+     - 8.7%
+     - 3.4%
+     - VSS, 0.038 mA in 0.44 um near (2390, 1754)
    * - Via1, Via2, Via3, Via4
      - rail stack, 2 cuts
      - 0.4 mA a cut
-     - 9.1%
-     - 5.6%
-     - VSS stack at (590.2, 1761.5)
+     - 10.9%
+     - 5.7%
+     - VDD stack at (2570.2, 1750.1)
    * - Metal4
      - memory supply pin (estimate)
      - 2 mA/um
      - 4.0%
      - 3.7%
-     - VDD, 0.227 mA in 2.81 um at (1502.1, 85.6)
+     - VDD, 0.224 mA in 2.81 um at (1502.1, 85.6)
    * - Metal5
      - strap (estimate over the memories)
      - 2 mA/um
@@ -331,15 +330,15 @@ of each layer and class at 1.25 times the workload (closure-2); a via's use is a
    * - TopVia1
      - rail stack, 2 cuts
      - 1.4 mA a cut
-     - 2.6%
+     - 3.1%
      - 2.2%
-     - VSS at (590.2, 1761.5)
+     - VDD at (2570.2, 1750.1)
    * - TopMetal1
      - strap
      - 15 mA/um
      - 4.8%
      - 4.7%
-     - VDD, 7.21 mA in 10 um at (2210.2, 45.5)
+     - VDD, 7.24 mA in 10 um at (2210.2, 45.5)
    * - TopVia2
      - trunk to strap, 50 cuts
      - 10 mA a cut
@@ -351,7 +350,7 @@ of each layer and class at 1.25 times the workload (closure-2); a via's use is a
      - 16 mA/um
      - 5.0%
      - 4.8%
-     - VDD, 16.1 mA in 20 um at (2212.1, 37.7)
+     - VDD, 16.05 mA in 20 um at (2212.1, 37.7)
    * - TopMetal2
      - tap connection
      - 16 mA/um
@@ -374,7 +373,7 @@ The analysis is static. It gives no dynamic drop, and the block has no decouplin
 How the figures were made
 =========================
 
-The figures come from these runs on closure-2 (``6_final.def`` and its extraction ``6_final.spef``), 4 threads, which
+The figures come from these runs on closure-3 (``6_final.def`` and its extraction ``6_final.spef``), 4 threads, which
 ``make signoff`` runs as ``make grid-final grid-shift``:
 
 .. list-table::

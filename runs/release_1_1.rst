@@ -575,7 +575,8 @@ Not done
 - The port registers' tree serves the BPM registers only; outputs and the 24 other input registers keep their hold buffers.
 - The lane array's and the state unit's gated trees were not merged below the gates, and the ``cfg_clk`` tree was not balanced
   against the ``clk`` tree under ``test_clk``.
-- The power page's detailed tables and drop maps are closure-2's; closure-3's summary is in its *Release 1.1* section.
+- At b156008 the power page's detailed tables and drop maps were closure-2's. They were redrawn later from the same grid runs
+  of closure-3 (``make grid-final grid-shift`` in its own checks), with no change to the layout.
 - Found on a last read of the changes, not removed: ``flow/cts_port_clock.tcl`` and ``flow/cts_gate_balance.tcl`` each carry
   their own copies of a net's driver and load count, although ``flow/scan_common.tcl`` (which the first one sources) and
   ``flow/cts_sram_clock.tcl`` already have them; the port registers' tree picks its registers by a fixed 600 um around their
