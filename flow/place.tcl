@@ -17,9 +17,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# With PLACE_ROUTING_RESERVES, the placer's own global routes keep the layer reserves of global routing
+# With PLACE_ROUTING_RESERVES, the placer's own global routes keep the layer reserves of global routing, or those of
+# PLACE_LAYER_ADJUSTMENTS where it is given
 if {$::env(PLACE_ROUTING_RESERVES)} {
-  foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set place_adjustments $::env(ROUTING_LAYER_ADJUSTMENTS)
+  if {$::env(PLACE_LAYER_ADJUSTMENTS) ne ""} {
+    set place_adjustments $::env(PLACE_LAYER_ADJUSTMENTS)
+  }
+  foreach {layer adjustment} $place_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
