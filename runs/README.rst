@@ -427,7 +427,7 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - SIGNOFF PASS, 30 checks, release bars, record within 2%
      - 62.03%
      - release_1_1.rst
-   * - expV to expI3
+   * - expV to expK3
      - global routing: trials on the overflow after release 1.1 (settings off in the release flow)
      - -1.703 to +0.485
      -
@@ -462,4 +462,22 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 4 / 10
      - slack 72 of 72, electrical 37 of 37; hold buffers 1,638
      - 62.23%
+     - overflow_after_1_1.rst
+   * - ver-1
+     - expF1's settings to global routing from a clean clone of 62a5c58, 4 threads
+     - -1.126
+     - -1.126
+     - +0.056
+     - 4 / 10
+     - the same figures as expF1
+     -
+     - overflow_after_1_1.rst
+   * - ci-10
+     - .ci/run on a clean clone of 62a5c58, empty HOME
+     - 16 of 16 steps in 1074 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-3's
+     -
      - overflow_after_1_1.rst
