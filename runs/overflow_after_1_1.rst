@@ -240,7 +240,7 @@ Not done
   and an inset east column (not flush with the core's edge). Neither rule was changed.
 - closure-3 with ``ECO_SPLIT=1`` was not taken through sign-off.
 - The runs were made in a working copy whose scripts carried these settings under the names that 62a5c58 and ef9b66a commit. Run ver-1
-  rebuilt expF1's global routes from a clean clone of that commit on 4 threads (``make groute PLACE_DENSITY=0.65
+  rebuilt expF1's global routes from a clean clone of 62a5c58 on 4 threads (``make groute PLACE_DENSITY=0.65
   SOUTH_CHANNEL=110 PLACE_ROUTING_RESERVES=1 GRT_CONGESTION_ITERATIONS=100 GRT_EARLY_END=0``) with the same overflow, setup
   and hold. The other runs were not rebuilt so. With every setting at its default, the flow of 62a5c58 rebuilt closure-3's
   final DEF byte for byte (run ci-10, ``.ci/run`` on a clean clone with an empty HOME: 16 of 16 steps in 1074 s).
