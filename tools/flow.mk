@@ -20,7 +20,7 @@ $(STAMP_DIR)/synth.hash: FORCE | $(STAMP_DIR)
 
 $(STAMP_DIR)/floorplan.hash: $(RESULTS_DIR)/1_synth.v FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(DIE_AREA) $(CORE_AREA) $(PLACE_SITE) $(MACRO_HALO) $(NORTH_CHANNEL) $(SOUTH_CHANNEL) $(EAST_INSET) $(BLOCK_C2_POCKET) $(C2_BACK_TO_BACK) $(IO_PLACER_H) $(IO_PLACER_V)" \
+	  --value "$(DIE_AREA) $(CORE_AREA) $(PLACE_SITE) $(MACRO_HALO) $(NORTH_CHANNEL) $(SOUTH_CHANNEL) $(EAST_INSET) $(BLOCK_C2_POCKET) $(C2_BACK_TO_BACK) $(ISLAND_EAST) $(IO_PLACER_H) $(IO_PLACER_V)" \
 	  $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.csv $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
