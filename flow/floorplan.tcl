@@ -139,13 +139,13 @@ if {$::env(C2_BACK_TO_BACK)} {
 set band_y0 [[[dict get $macros gain3] getBBox] yMax]
 set band_y1 [[[dict get $macros gain0] getBBox] yMin]
 
-# C0 above C1, back to back in the band's middle, 130 um from the east edge
+# C0 above C1, back to back in the band's middle, ISLAND_EAST (130) um from the east edge
 set cons0 [dict get $macros cons0]
 set cons1 [dict get $macros cons1]
 set cons_width [[$cons0 getMaster] getWidth]
 set cons_height [[$cons0 getMaster] getHeight]
 set middle [expr {($band_y0 + $band_y1) / 2.0 / $dbu}]
-set x [to_grid [expr {$core_width - $cons_width / double($dbu) - 130.0}] $row_x0 $site_width $dbu round]
+set x [to_grid [expr {$core_width - $cons_width / double($dbu) - $::env(ISLAND_EAST)}] $row_x0 $site_width $dbu round]
 place_on_grid $cons0 $x [row_y [expr {$middle + $back_gap / 2.0 - $row_y0 / double($dbu)}] round] MX
 place_on_grid $cons1 $x [row_y [expr {$middle - $back_gap / 2.0 - $cons_height / double($dbu) - $row_y0 / double($dbu)}] round] R0
 
