@@ -427,7 +427,7 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - SIGNOFF PASS, 30 checks, release bars, record within 2%
      - 62.03%
      - release_1_1.rst
-   * - expV to expK3
+   * - expV to expL3
      - global routing: trials on the overflow after release 1.1 (settings off in the release flow)
      - -1.703 to +0.485
      -

@@ -5,8 +5,8 @@ Release 1.1 (commit b156008, layout closure-3) signs off, but its global routes 
 (0.15 on Metal1 to Metal5): 26, 45, 82, 48 and 135 gcells on Metal1 to Metal5, which the congestion report places on the die
 edge east of C2 and G5 (88), at the mouth of the south channel by FF6 and G6 (78) and in the band beside C0 (65). This record
 follows the trials that looked for the causes on the same RTL, outline, power grid and reserves. None of them is in the release
-flow. Each setting below is a Makefile variable that is off by default (commits 62a5c58 and ef9b66a), so release 1.1 builds
-as before.
+flow. Each setting below is a Makefile variable that is off by default (commits 62a5c58, ef9b66a and 96bf00d), so release 1.1
+builds as before.
 
 Each run is the flow from synthesis to global routing in a build folder of its own, judged as in the record of release 1.1 by
 the overflowing gcells of each layer after the repair on the global routes.
@@ -152,6 +152,12 @@ Settings are given against the release flow. The overflow is gcells by layer; wh
      - +0.171, +0.144, -0.524
      - corridor between G5 and C1 by C1's east end 11, band beside C0 9 to 25, mouth of the pocket over C2 25, east die edge
        16 in the third
+   * - expL1 to expL3
+     - 4
+     - as expF1, ``ISLAND_EAST=100`` (C0 and C1 30 um further east), seeds 1 to 3
+     - 8 / 47 / 29 / 45 / 41, 2 / 0 / 30 / 1 / 39, 4 / 18 / 39 / 20 / 55
+     - -2.295, +0.209, -0.907
+     - band beside C0 36 to 56, east die edge 86 and 34 in the first and third
    * - expI1 to expI3
      - 4
      - as expF1, ``C2_BACK_TO_BACK=1``, seeds 1 to 3
@@ -179,7 +185,8 @@ tracks in every gcell, and Metal2 and Metal4 only 3 to 10 on 15 to 18. Padding t
 gave 13, 15 and 20 layers in three rounds, so spreading the local cells does not clear it.
 
 The draw moves the rest. Three seeds at the settings of expF1 gave 14, 38 and 96 overflowing gcell layers, three at those
-of expI1 gave 67, 67 and 65, and three with a larger reserve for the placer alone (0.25, expK1 to expK3) 24, 67 and 42. The thread count did not change the result in these runs (expD2 on 4 threads and expE1 on 8 give
+of expI1 gave 67, 67 and 65, three with a larger reserve for the placer alone (0.25, expK1 to expK3) 24, 67 and 42, and three
+with C0 and C1 30 um further east (expL1 to expL3) 170, 72 and 136. The thread count did not change the result in these runs (expD2 on 4 threads and expE1 on 8 give
 the same figures at every stage reported). No setting tried reaches zero.
 
 To GDS at a density of 0.65
@@ -239,7 +246,7 @@ Not done
 - The project's floorplan check holds the plan. It refuses C2 back to back with G5 (row S2 no longer shares one bottom edge)
   and an inset east column (not flush with the core's edge). Neither rule was changed.
 - closure-3 with ``ECO_SPLIT=1`` was not taken through sign-off.
-- The runs were made in a working copy whose scripts carried these settings under the names that 62a5c58 and ef9b66a commit. Run ver-1
+- The runs were made in a working copy whose scripts carried these settings under the names that those commits use. Run ver-1
   rebuilt expF1's global routes from a clean clone of 62a5c58 on 4 threads (``make groute PLACE_DENSITY=0.65
   SOUTH_CHANNEL=110 PLACE_ROUTING_RESERVES=1 GRT_CONGESTION_ITERATIONS=100 GRT_EARLY_END=0``) with the same overflow, setup
   and hold. The other runs were not rebuilt so. With every setting at its default, the flow of 62a5c58 rebuilt closure-3's
