@@ -1,12 +1,12 @@
 Global-route overflow after release 1.1
 #######################################
 
-Release 1.1 (commit b156008, layout closure-3) signs off, but its global routes still overflow at the 1.0 layer reserves
-(0.15 on Metal1 to Metal5): 26, 45, 82, 48 and 135 gcells on Metal1 to Metal5, which the congestion report places on the die
-edge east of C2 and G5 (88), at the mouth of the south channel by FF6 and G6 (78) and in the band beside C0 (65). This record
-follows the trials that looked for the causes on the same RTL, outline, power grid and reserves. None of them is in the release
-flow. Each setting below is a Makefile variable that is off by default (commits 62a5c58, ef9b66a and 96bf00d), so release 1.1
-builds as before.
+Release 1.1 (commit b156008, layout closure-3) signs off, but its global routes still overflow at the 1.0 layer reserves (0.15
+on Metal1 to Metal5): 26, 45, 82, 48 and 135 gcells on Metal1 to Metal5, which the congestion report places on the die edge east
+of C2 and G5 (88), at the mouth of the south channel by FF6 and G6 (78) and in the band beside C0 (65). This record follows the
+trials that looked for the causes on the same RTL, outline, power grid and reserves. None of them is in the release flow. Each
+setting below is a Makefile variable that is off by default (commits 62a5c58, ef9b66a and 96bf00d), so release 1.1 builds as
+before.
 
 Each run is the flow from synthesis to global routing in a build folder of its own, judged as in the record of release 1.1 by
 the overflowing gcells of each layer after the repair on the global routes.
@@ -15,18 +15,18 @@ What crosses the east die edge
 ==============================
 
 The core ends 20 um inside the die's east edge, and the east column of memories stands flush with the core, so the margin is the
-only way north and south on Metal2 and Metal4 past C3, C2 and G5. In closure-3's routed DEF, 151 nets have vertical wire in
-that margin beside C2 and G5 (y 330 to 700 um). 122 of them reach a cell in the pocket between C2 and G5. C2 is 72.6 um
-shorter than the gain memories and stands on row S2's bottom edge with its pins facing south, so it leaves an 82 um pocket
-under G5 that faces no pins. Closure-3 placed 3,121 cells there, 147 of them registers of the allocation unit, and the pocket's
-only ways out are its west mouth and the margin.
+only way north and south on Metal2 and Metal4 past C3, C2 and G5. In closure-3's routed DEF, 151 nets have vertical wire in that
+margin beside C2 and G5 (y 330 to 700 um). 122 of them reach a cell in the pocket between C2 and G5. C2 is 72.6 um shorter than
+the gain memories and stands on row S2's bottom edge with its pins facing south, so it leaves an 82 um pocket under G5 that
+faces no pins. Closure-3 placed 3,121 cells there, 147 of them registers of the allocation unit, and the pocket's only ways out
+are its west mouth and the margin.
 
 The router alone
 ================
 
-On closure-3's clock-tree database, the first global route (before repair) leaves 295 overflowing gcell layers with the
-release flow's 30 rounds and early end, 269 with 100 rounds and no early end, and 295 at a higher effort setting. Routing effort
-is not the cause.
+On closure-3's clock-tree database, the first global route (before repair) leaves 295 overflowing gcell layers with the release
+flow's 30 rounds and early end, 269 with 100 rounds and no early end, and 295 at a higher effort setting. Routing effort is not
+the cause.
 
 Runs at global routing
 ======================
@@ -168,39 +168,41 @@ Settings are given against the release flow. The overflow is gcells by layer; wh
 What the runs show
 ==================
 
-The mouth of the south channel by FF6 and G6 is the north channel's case again: the pins of both rows face an 80 um channel.
-A 110 um channel removed that overflow in every run that had it.
+The mouth of the south channel by FF6 and G6 is the north channel's case again: the pins of both rows face an 80 um channel. A
+110 um channel removed that overflow in every run that had it.
 
-The die edge east of C2 and G5 follows the pocket over C2. Blocking the pocket (expX) cut the edge from 88 to 27 gcells but
-sent the allocation unit into the corridors beside C0 and C1. An east column 20 um in from the core's edge (expA) only drew more
-nets up the wider strip. With C2 back to back with G5 (expI1 to expI3), the spare room lies in the channel where the pins of
-C2 and C3 face each other, and the edge was clear in all three draws.
+The die edge east of C2 and G5 follows the pocket over C2. Blocking the pocket (expX) cut the edge from 88 to 27 gcells but sent
+the allocation unit into the corridors beside C0 and C1. An east column 20 um in from the core's edge (expA) only drew more nets
+up the wider strip. With C2 back to back with G5 (expI1 to expI3), the spare room lies in the channel where the pins of C2 and
+C3 face each other, and the edge was clear in all three draws.
 
-The placement density is the largest lever. At 0.72 the allocation unit and the lanes heap up around C0 and C1 (the band's
-cells fill 64.5% of its room in closure-3, the channels' 39%), and the corridors between C0 and G2 and between C1 and G5 then run
-full on Metal1, Metal3 and Metal5. At 0.65, against a least feasible density of 0.626, every run left 14 to 103 overflowing
-gcell layers, against 336 in closure-3. Lower (0.63) and steeper swelling of crowded cells (``GPL_INFLATION=4``) were not better. What is left in expF1 is
-through traffic: across the corridor between C0 and G2 at x 2,232 to 2,297 um, Metal3 and Metal5 carry 13 to 18 wires on 17
-tracks in every gcell, and Metal2 and Metal4 only 3 to 10 on 15 to 18. Padding the cells within 15 um of the overflowing gcells and routing again
-gave 13, 15 and 20 layers in three rounds, so spreading the local cells does not clear it.
+The placement density is the largest lever. At 0.72 the allocation unit and the lanes heap up around C0 and C1 (the band's cells
+fill 64.5% of its room in closure-3, the channels' 39%), and the corridors between C0 and G2 and between C1 and G5 then run full
+on Metal1, Metal3 and Metal5. At 0.65, against a least feasible density of 0.626, every run on the planned floorplan left 14 to
+103 overflowing gcell layers, against 336 in closure-3. Lower (0.63) and steeper swelling of crowded cells (``GPL_INFLATION=4``)
+were not better. What is left in expF1 is through traffic: across the corridor between C0 and G2 at x 2,232 to 2,297 um, Metal3
+and Metal5 carry 13 to 18 wires on 17 tracks in every gcell, and Metal2 and Metal4 only 3 to 10 on 15 to 18. Padding the cells
+within 15 um of the overflowing gcells and routing again gave 13, 15 and 20 layers in three rounds, so spreading the local cells
+does not clear it.
 
-The draw moves the rest. Three seeds at the settings of expF1 gave 14, 38 and 96 overflowing gcell layers, three at those
-of expI1 gave 67, 67 and 65, three with a larger reserve for the placer alone (0.25, expK1 to expK3) 24, 67 and 42, and three
-with C0 and C1 30 um further east (expL1 to expL3) 170, 72 and 136. The thread count did not change the result in these runs (expD2 on 4 threads and expE1 on 8 give
-the same figures at every stage reported). No setting tried reaches zero.
+The draw moves the rest. Three seeds at the settings of expF1 gave 14, 38 and 96 overflowing gcell layers, three at those of
+expI1 gave 67, 67 and 65, three with a larger reserve for the placer alone (0.25, expK1 to expK3) 24, 67 and 42, and three with
+C0 and C1 30 um further east (expL1 to expL3) 170, 72 and 136. The thread count did not change the result in these runs (expD2
+on 4 threads and expE1 on 8 give the same figures at every stage reported). No setting tried reaches zero.
 
 To GDS at a density of 0.65
 ===========================
 
-expF1 was taken on to GDS on 8 threads. The ECO lifted setup from -0.564 to +0.015 ns on the kit's extraction. It also found
-170 hold misses, the worst on ``kick_bunch[11]`` at -0.332 ns, and added 1,522 hold buffers. The layout has 2,184 hold buffers,
+expF1 was taken on to GDS on 8 threads. The ECO lifted setup from -0.564 to +0.015 ns on the kit's extraction. It also found 170
+hold misses, the worst on ``kick_bunch[11]`` at -0.332 ns, and added 1,522 hold buffers. The layout has 2,184 hold buffers,
 1,137 of them on port paths (764 on ``u_alloc.kick_q`` to ``kick_data``, which closure-3 did not need), and 1,955,368 um2 of
 cells (62.36%).
 
-Those kick buffers come from the ECO's two corners. The port budgets follow the tree's latency, and a session with both
+Most of those kick buffers come from the ECO's two corners. The port budgets follow the tree's latency, and a session with both
 corners loaded mixes them. On expF1's routed database, ``kick_bunch[11]`` misses hold at the fast corner by 0.114 ns in the
 ECO's session, with an output external delay of 1.250 ns. With the fast corner alone the same path meets hold by 0.074 ns, with
-1.062 ns. ``ECO_SPLIT=1`` repairs hold in a session of the fast corner alone and then the rest at the slow corner:
+1.062 ns. ``ECO_SPLIT=1`` repairs hold in a session of the fast corner alone and then the rest at the slow corner, which leaves
+285 hold buffers on the kick outputs instead of 764:
 
 .. list-table:: ECO in one session of both corners against ECO_SPLIT=1
    :header-rows: 1
@@ -242,7 +244,8 @@ Not done
 
 - No setting reached zero overflow, so the goal of release 1.1 is still not met, and release 1.1 keeps closure-3's overflow.
 - Every layout at a density of 0.65 came out larger than closure-3: the utilization stays over the 62% rule.
-- Only expF1 was taken to GDS. The settings of expI1, with the best setup after repair and no overflow on the die edge, were not.
+- Only expF1 was taken to GDS. The settings of expI1, with the best setup after repair and no overflow on the die edge, were
+  not.
 - The project's floorplan check holds the plan. It refuses C2 back to back with G5 (row S2 no longer shares one bottom edge)
   and an inset east column (not flush with the core's edge). Neither rule was changed.
 - closure-3 with ``ECO_SPLIT=1`` was not taken through sign-off.
