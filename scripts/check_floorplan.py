@@ -276,6 +276,8 @@ def main():
     parser.add_argument("--halo", type=float, required=True, help="macro halo of the flow, um")
     parser.add_argument("--north-channel", type=float, default=CHANNEL_UM, help="height of the north channel, um")
     parser.add_argument("--south-channel", type=float, default=CHANNEL_UM, help="height of the south channel, um")
+    parser.add_argument("--c2-back-to-back", action="store_true",
+                        help="C2 stands back to back with G5 instead of on row S2's bottom edge")
     parser.add_argument("--routing-layers", required=True, help="the flow's signal layers, as Metal1-Metal5")
     parser.add_argument("--max-utilization", type=float, help="utilization target, percent")
     parser.add_argument("--expect-scan", action="store_true", help="every register must be a scan flop")
@@ -345,7 +347,10 @@ def main():
         check.expect(0 <= row_x1 - east[2] < site_width * um, f"{names[2]} flush with the core's east edge")
         middle = (core[0] + core[2]) / 2.0
         check.expect(abs((centre[0] + centre[2]) / 2.0 - middle) <= site_width * um, f"{names[1]} centred between the core's edges")
-        check.expect(west[1] == centre[1] == east[1], f"row {row_name} shares one bottom edge")
+        if row_name == "S2" and args.c2_back_to_back:
+            check.expect(west[1] == centre[1], f"row {row_name} shares one bottom edge west of C2")
+        else:
+            check.expect(west[1] == centre[1] == east[1], f"row {row_name} shares one bottom edge")
 
     def bottom(name):
         return boxes[name][1]
@@ -362,7 +367,10 @@ def main():
                  f"north channel {north_channel:.2f} um (at least {args.north_channel:g})")
     check.expect(args.south_channel <= south_channel < args.south_channel + row_height,
                  f"south channel {south_channel:.2f} um (at least {args.south_channel:g})")
-    for upper, lower in (("ff3", "gain0"), ("gain6", "gain3")):
+    back_to_back = [("ff3", "gain0"), ("gain6", "gain3")]
+    if args.c2_back_to_back:
+        back_to_back.append(("cons2", "gain5"))
+    for upper, lower in back_to_back:
         low, high = (lower, upper) if bottom(lower) < bottom(upper) else (upper, lower)
         gap = (bottom(high) - top(low)) / um
         check.expect(abs(gap - BACK_GAP_UM) < row_height, f"back-to-back gap {low}/{high} {gap:.2f} um")

@@ -46,6 +46,12 @@ def test_narrower_channel_fails():
     assert re.search(r"FAIL north channel 80\.\d+ um \(at least 110\)", output), output
 
 
+def test_c2_on_its_row_fails_back_to_back():
+    code, output = run_check(os.path.join(CASES, "ifb_placed.def"), ["--c2-back-to-back"])
+    assert code == 1, output
+    assert re.search(r"FAIL back-to-back gap cons2/gain5 8\d\.\d+ um", output), output
+
+
 def pin_pattern(name):
     return re.compile(r"^(\s*- " + re.escape(name) + r" \+ NET [^;]*?\+ LAYER )(\S+)( [^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)", re.M)
 
@@ -153,6 +159,7 @@ def main():
         ("a pin on the wrong layer fails", test_wrong_layer_fails),
         ("a missing pin row fails", test_missing_row_fails),
         ("a channel narrower than the flow's fails", test_narrower_channel_fails),
+        ("C2 on its row's bottom edge fails where it must stand back to back with G5", test_c2_on_its_row_fails_back_to_back),
     ]
     for title, case in pin_cases:
         print(f"test: {title}", flush=True)
