@@ -45,11 +45,12 @@ PLACE_SITE := CoreSite
 MACRO_HALO := 5
 # Channels between the macro rows that face each other, in um
 NORTH_CHANNEL ?= 110
-SOUTH_CHANNEL ?= 80
-# Trials of the east side, off in the release flow (see the record of the global-route overflow after release 1.1)
+SOUTH_CHANNEL ?= 110
+# C2 back to back with G5; the other east-side settings are trials, off (see the record of the global-route overflow after
+# release 1.1)
+C2_BACK_TO_BACK ?= 1
 EAST_INSET ?= 0
 BLOCK_C2_POCKET ?= 0
-C2_BACK_TO_BACK ?= 0
 ISLAND_EAST ?= 130
 IO_PLACER_H := Metal3
 IO_PLACER_V := Metal2
@@ -57,10 +58,10 @@ IO_PLACER_V := Metal2
 # Placement
 MIN_ROUTING_LAYER := Metal1
 MAX_ROUTING_LAYER := Metal5
-PLACE_DENSITY ?= 0.72
+PLACE_DENSITY ?= 0.65
 GPL_TIMING_DRIVEN ?= 1
 GPL_ROUTABILITY_DRIVEN ?= 1
-PLACE_ROUTING_RESERVES ?= 0
+PLACE_ROUTING_RESERVES ?= 1
 PLACE_LAYER_ADJUSTMENTS ?=
 GPL_SEED ?=
 GPL_RC_METRIC ?=
@@ -75,8 +76,8 @@ HOLD_SLACK_MARGIN ?= 0.1
 # Routing: share of each layer's tracks that global routing keeps back for the router
 ROUTING_LAYER_ADJUSTMENT := 0.3
 ROUTING_LAYER_ADJUSTMENTS ?= Metal1 0.15 Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15
-GRT_CONGESTION_ITERATIONS ?= 30
-GRT_EARLY_END ?= 1
+GRT_CONGESTION_ITERATIONS ?= 100
+GRT_EARLY_END ?= 0
 GRT_REPAIR ?= 1
 GRT_SETUP_SLACK_MARGIN ?= 0.05
 
@@ -98,7 +99,7 @@ FINAL_SOURCE ?= 6_eco
 ECO_HOLD_SLACK_MARGIN ?= 0.05
 ECO_SETUP_SLACK_MARGIN ?= 0.05
 # One session at both corners; 1 repairs hold in a session of the fast corner alone, then the rest at the slow corner
-ECO_SPLIT ?= 0
+ECO_SPLIT ?= 1
 
 export DROUTE_END_ITER FILL_CELLS FINAL_SOURCE ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN ECO_SPLIT
 export ROUTING_LAYER_ADJUSTMENT ROUTING_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_EARLY_END GRT_REPAIR GRT_SETUP_SLACK_MARGIN
@@ -127,7 +128,7 @@ picture: $(REPORTS_DIR)/3_place.png
 check-floorplan: $(RESULTS_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def --lef $(TECH_LEF) \
 	  --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --halo $(MACRO_HALO) \
-	  --north-channel $(NORTH_CHANNEL) --south-channel $(SOUTH_CHANNEL) \
+	  --north-channel $(NORTH_CHANNEL) --south-channel $(SOUTH_CHANNEL) $(if $(filter 1,$(C2_BACK_TO_BACK)),--c2-back-to-back) \
 	  --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) --max-utilization 62 --expect-scan \
 	  --pins $(FLOW_DIR)/pins.csv
 
@@ -136,7 +137,7 @@ check-floorplan: $(RESULTS_DIR)/3_place.def
 check-pins: $(RESULTS_DIR)/2_floorplan.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/2_floorplan.def --lef $(TECH_LEF) \
 	  --lef $(SC_LEF) $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) --halo $(MACRO_HALO) \
-	  --north-channel $(NORTH_CHANNEL) --south-channel $(SOUTH_CHANNEL) \
+	  --north-channel $(NORTH_CHANNEL) --south-channel $(SOUTH_CHANNEL) $(if $(filter 1,$(C2_BACK_TO_BACK)),--c2-back-to-back) \
 	  --routing-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) --expect-scan --before-placement \
 	  --pins $(FLOW_DIR)/pins.csv
 

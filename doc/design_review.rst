@@ -2,7 +2,8 @@ Yellowtail-IFB design review
 ############################
 
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second reading
-of the plan and the requirements added the cases R-1 to R-5. Each row gives the failing case, its severity, the fix now in the
+of the plan and the requirements added the cases R-1 to R-5. The layout runs after release 1.1 added L-1, which changes the
+floorplan. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run of this project that covers it. Every bench run named here passes on
 the RTL (sign-off run bench-final).
 
@@ -119,3 +120,10 @@ the RTL (sign-off run bench-final).
      - A capture mode (``test_mode`` 1, ``scan_en`` 0) with its own constraint file, closed at the slow and fast corners.
      - capture-mode timing at placement, run place-8 (setup +16.8 ns, hold +0.244 ns slow and +0.070 ns fast, ideal clocks);
        sign-off's timing in capture mode after routing is still open
+   * - L-1
+     - C2, 72.6 um lower than the gain memories, stood on row S2's bottom edge and left an 82 um pocket under G5 with no pins.
+       Layout closure-3 placed 3,121 cells there, and 122 nets from them ran up the 20 um margin at the die's east edge, whose
+       global routes overflowed in 88 gcells.
+     - moderate
+     - C2 stands back to back with G5, and the south channel is 110 um.
+     - floorplan check (``--c2-back-to-back``), global routing of runs expI1 to expI3 (no overflow at the east edge in three draws)

@@ -495,7 +495,7 @@ Back-to-back rows stand 10 um apart.
    * - N3
      - R0
      - G0 G1 G2
-     - centre band (622 um; 652 um up to release 1.0)
+     - centre band (592 um; 622 um in release 1.1, 652 um up to release 1.0)
    * - S3
      - MX
      - G3 G4 G5
@@ -503,22 +503,28 @@ Back-to-back rows stand 10 um apart.
    * - S2
      - R0
      - G6 G7 C2
-     - south channel (80 um)
+     - south channel (110 um; 80 um up to release 1.1)
    * - S1 (south edge)
      - MX
      - FF6 FF7 C3
      - south channel
+
+C2 is 72.6 um lower than the gain memories. It stands back to back with G5, not on row S2's bottom edge, so the room left
+over lies in the south channel in front of the pins of C2 and C3. On the row's bottom edge it left an 82 um pocket under G5 that
+faced no pins and whose cells reached their loads through the 20 um margin at the die's east edge.
 
 C0 and C1 stand back to back (C0 MX, C1 R0) in the east part of the centre band, centred vertically, 130 um from the east edge, with
 the allocation unit around them and the kick output registers between them and the edge. The lane array fills an H of the centre
 band and both column gaps. Each lane group sits nearest its gain memory's pins behind one transport register, and G6 and G7 reach
 their lane groups in the gaps.
 
-The vertical sizes follow from the macro height of 191.34 um. Six rows take 1148.0 um, the two channels 190 um (110 um north,
-80 um south) and the two back-to-back gaps 20 um, so the centre band keeps 1980 - 1358.0 = 622.0 um of the core height. Up to
-release 1.0 both channels were 80 um and the band 652 um. The north channel was widened in release 1.1, because six feedforward
-memories face it with their data, write and BIST pins, and the global routes of the 80 um channel overflowed between FF1 and FF4
-even once their read-out was placed in front of the pins (runs expE and expK; *Release 1.1: channel, hold buffers and read-back* in ``runs/``).
+The vertical sizes follow from the macro height of 191.34 um. Six rows take 1148.0 um, the two channels 220 um (110 um each)
+and the two back-to-back gaps 20 um, so the centre band keeps 1980 - 1388.0 = 592.0 um of the core height. Up to release 1.0
+both channels were 80 um and the band 652 um. The north channel was widened in release 1.1, because six feedforward memories
+face it with their data, write and BIST pins, and the global routes of the 80 um channel overflowed between FF1 and FF4 even
+once their read-out was placed in front of the pins (runs expE and expK; *Release 1.1: channel, hold buffers and read-back* in
+``runs/``). The south channel was widened after release 1.1 for the same reason at its mouth by FF6 and G6 (*Global-route
+overflow after release 1.1* in ``runs/``).
 
 .. list-table::
    :header-rows: 1
