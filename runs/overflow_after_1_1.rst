@@ -4,9 +4,9 @@ Global-route overflow after release 1.1
 Release 1.1 (commit b156008, layout closure-3) signs off, but its global routes still overflow at the 1.0 layer reserves (0.15
 on Metal1 to Metal5): 26, 45, 82, 48 and 135 gcells on Metal1 to Metal5, which the congestion report places on the die edge east
 of C2 and G5 (88), at the mouth of the south channel by FF6 and G6 (78) and in the band beside C0 (65). This record follows the
-trials that looked for the causes on the same RTL, outline, power grid and reserves. None of them is in the release flow. Each
-setting below is a Makefile variable that is off by default (commits 62a5c58, ef9b66a and 96bf00d), so release 1.1 builds as
-before.
+trials that looked for the causes on the same RTL, outline, power grid and reserves. Each setting below is a Makefile variable
+(commits 62a5c58, ef9b66a and 96bf00d). They were off by default during the trials, so release 1.1 built as before, and the
+settings of expI1 with a split ECO then became the release flow (commit 1cbcfad, *The flow after the trials* below).
 
 Each run is the flow from synthesis to global routing in a build folder of its own, judged as in the record of release 1.1 by
 the overflowing gcells of each layer after the repair on the global routes.
@@ -239,15 +239,60 @@ reason, not checked, is that the fast session reads the flow's constraints with 
 sign-off's modes leave out, while the mixed latencies of the single session had hidden some of them. The split was not made the
 default, and release 1.1 keeps its ECO.
 
+The flow after the trials
+=========================
+
+Commit 1cbcfad makes the settings of expI1 the flow's defaults, with ``ECO_SPLIT=1``: C2 back to back with G5, a 110 um south
+channel, a placement density of 0.65, the router's reserves in the placer's own routes, all 100 router rounds, and hold
+repaired at the fast corner alone. The floorplan check takes ``--c2-back-to-back`` with it, and the plan and the design review
+(L-1) carry the change. Run ivar-1 built the same settings from a clean clone of 576f6cd on 4 threads (``make gds`` with the
+settings on the command line). Its global routes equal expI1's, and sign-off's slack and electrical checks pass on its final
+DEF (run so-ivar, 829 s), as do its placement and macros checks (run so-ivar2).
+
+.. list-table:: ivar-1 against closure-3 (release 1.1) and closure-2 (release 1.0)
+   :header-rows: 1
+
+   * - figure
+     - closure-2
+     - closure-3
+     - ivar-1
+   * - overflow at global routing, Metal1 / 2 / 3 / 4 / 5 (gcells)
+     - 210 / 5 / 714 / 56 / 729
+     - 26 / 45 / 82 / 48 / 135
+     - 3 / 0 / 20 / 2 / 42
+   * - setup after the ECO, hold after the ECO (ns, flow's view)
+     -
+     - +0.065, +0.050
+     - +0.057, +0.050 (fast session) and +0.166 (slow session)
+   * - sign-off setup and hold (ns)
+     - +0.166, +0.091
+     - +0.242, +0.104
+     - +0.237, +0.074 (``--only slack``)
+   * - hold buffers: scan shift, scan enable, register port, ports, register to register, other
+     - 1,155, 54, 237, 850, 344, 3
+     - 616, 45, 152, 208, 247, 341
+     - 540, 60, 56, 129, 51, 335
+   * - hold buffers in all
+     - 2,643
+     - 1,609
+     - 1,171
+   * - cell area (um2) and utilization
+     - 1,932,757, 61.64%
+     - 1,945,051, 62.03%
+     - 1,941,655, 61.92%
+
+Every class of hold buffer fell against closure-2 and closure-3 but the scan enable's, which rose from 54 and 45 to 60. Its
+cause was not looked into. The overflow is not zero: what is left lies at the necks of the corridors beside C0 and C1 and in
+the FF1-FF4 channel, each gcell one or two tracks over.
+
 Not done
 ========
 
 - No setting reached zero overflow, so the goal of release 1.1 is still not met, and release 1.1 keeps closure-3's overflow.
 - Every layout at a density of 0.65 came out larger than closure-3: the utilization stays over the 62% rule.
-- Only expF1 was taken to GDS. The settings of expI1, with the best setup after repair and no overflow on the die edge, were
-  not.
-- The project's floorplan check holds the plan. It refuses C2 back to back with G5 (row S2 no longer shares one bottom edge)
-  and an inset east column (not flush with the core's edge). Neither rule was changed.
+- The settings of expI1 were taken to GDS in ivar-1 only after this table of runs, on 4 threads; the release flow runs on 8.
+- The project's floorplan check refuses an inset east column (not flush with the core's edge); that rule was not changed. C2
+  back to back with G5 is taken with ``--c2-back-to-back``.
 - closure-3 with ``ECO_SPLIT=1`` was not taken through sign-off.
 - The runs were made in a working copy whose scripts carried these settings under the names that those commits use. Run ver-1
   rebuilt expF1's global routes from a clean clone of 62a5c58 on 4 threads (``make groute PLACE_DENSITY=0.65
