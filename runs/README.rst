@@ -481,3 +481,31 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - final DEF byte for byte closure-3's
      -
      - overflow_after_1_1.rst
+   * - ivar-1, so-ivar, so-ivar2
+     - expI1's settings with ``ECO_SPLIT=1`` to GDS from a clean clone of 576f6cd, 4 threads; ``signoff run --only`` slack,
+       electrical, then placement, macros (routing stopped)
+     - +0.237 (sign-off)
+     -
+     - +0.074 (sign-off)
+     - 20 / 42
+     - slack, electrical, placement, macros pass; hold buffers 1,171
+     - 61.92%
+     - overflow_after_1_1.rst
+   * - so-early-ivar
+     - ``signoff run --early`` on ivar-1's ``3_scan.def``, as CI runs it
+     - SIGNOFF PARTIAL, 4 checks pass
+     -
+     -
+     -
+     -
+     -
+     - overflow_after_1_1.rst
+   * - closure-4, signoff-closure4
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 1cbcfad, empty HOME; final DEF byte for byte ivar-1's
+     - +0.237 (sign-off)
+     - 0.000
+     - +0.074 (sign-off)
+     - 20 / 42
+     - SIGNOFF PASS, 29 checks; own checks pass; hold buffers 1,171
+     - 61.92%
+     - overflow_after_1_1.rst

@@ -285,11 +285,28 @@ Every class of hold buffer fell against closure-2 and closure-3 but the scan ena
 cause was not looked into. The overflow is not zero: what is left lies at the necks of the corridors beside C0 and C1 and in
 the FF1-FF4 channel, each gcell one or two tracks over.
 
+closure-4 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 1cbcfad with an empty HOME, on 8 threads. Its final DEF
+is byte for byte ivar-1's. The project's own checks passed (floorplan with ``--c2-back-to-back``, scan chains 900 to 901 flops,
+scan flush, four-state reset, equivalence with both broken cases found, gate-level workload and its broken case, grid analysis,
+views), and the whole sign-off run signoff-closure4 ended as follows (excerpt of its report)::
+
+    PASS  slack        72 of 72 items passed, 882 s
+    PASS  routing      6 of 6 items passed, 2406 s
+    PASS  drc          3 of 3 items passed, 6563 s
+    PASS  goals        10 of 10 items passed, 0 s
+    figures: ... cell_area_um2=1.9417e+06 ... power_mw=95.617 period_ns=8 setup_slack_ns=0.2374 hold_slack_ns=0.073951 ...
+    SIGNOFF PASS ifb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are committed in ``runs/signoff.csv``. Sign-off power rose from 93.7 to 95.6 mW and the grid analysis's workload
+from 89.3 to 91.3 mW, with the longer wires of the lower density; the drop fell to 7.79 mV (VDD) and 6.06 mV (VSS) at 1.25
+times. The run with ``--release`` was not made, so closure-4 is not a release.
+
 Not done
 ========
 
-- No setting reached zero overflow, so the goal of release 1.1 is still not met, and release 1.1 keeps closure-3's overflow.
-- Every layout at a density of 0.65 came out larger than closure-3: the utilization stays over the 62% rule.
+- No setting reached zero overflow, so the goal of release 1.1 is still not met; closure-4 leaves 67 overflowing gcell layers.
+- ``signoff run --release`` was not run on closure-4.
+- expF1 and expF1s came out larger than closure-3 (62.36% and 62.23%); closure-4 is within the 62% rule (61.92%).
 - The settings of expI1 were taken to GDS in ivar-1 only after this table of runs, on 4 threads; the release flow runs on 8.
 - The project's floorplan check refuses an inset east column (not flush with the core's edge); that rule was not changed. C2
   back to back with G5 is taken with ``--c2-back-to-back``.
