@@ -509,3 +509,12 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - SIGNOFF PASS, 29 checks; own checks pass; hold buffers 1,171
      - 61.92%
      - overflow_after_1_1.rst
+   * - ci-12
+     - .ci/run on a clean clone of 736a8a9, empty HOME
+     - 16 of 16 steps in 1066 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-4's
+     -
+     - overflow_after_1_1.rst
