@@ -518,3 +518,40 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - final DEF byte for byte closure-4's
      -
      - overflow_after_1_1.rst
+   * - release-3
+     - ``signoff run signoff/ifb.toml --release`` at 5b927a6 on the build of closure-4 (48 minutes)
+     - +0.237 (sign-off)
+     - 0.000
+     - +0.074 (sign-off)
+     -
+     - SIGNOFF PASS, 30 checks, release bars, record 24 of 24
+     - 61.92%
+     - overflow_after_1_1.rst
+   * - expX2, expX4
+     - global routing, closure-4's flow with ``ISLAND_EAST=170`` (C0 and C1 170 um from the east edge), placement draws 1
+       and 2 (``GPL_SEED=2``), 4 threads
+     - +0.328, -0.034 (global route)
+     - 0.000, -0.034
+     - +0.137, -0.072
+     - 8 / 21, 17 / 38 (all layers 39, 63)
+     -
+     -
+     - overflow_after_1_1.rst
+   * - expX3
+     - as expX2 with ``ISLAND_EAST=210``
+     - +0.028 (global route)
+     - 0.000
+     - +0.034
+     - 23 / 45 (all layers 90)
+     -
+     -
+     - overflow_after_1_1.rst
+   * - expX5
+     - as expX2 with ``NORTH_CHANNEL=120``
+     - +0.371 (global route)
+     - 0.000
+     - +0.127
+     - 15 / 20 (all layers 47)
+     -
+     -
+     - overflow_after_1_1.rst

@@ -301,11 +301,97 @@ Its figures are committed in ``runs/signoff.csv``. Sign-off power rose from 93.7
 from 89.3 to 91.3 mW, with the longer wires of the lower density; the drop fell to 7.79 mV (VDD) and 6.06 mV (VSS) at 1.25
 times. The run with ``--release`` was not made, so closure-4 is not a release.
 
+closure-4 as release 1.1
+========================
+
+**release-3** is ``signoff run signoff/ifb.toml --release`` at commit 5b927a6 on closure-4's build in the clean clone of
+closure-4 (the commits after 1cbcfad change only README, ``runs/`` and pictures), with an empty HOME, 48 minutes (excerpt of
+its report)::
+
+    PASS  bench        15 of 15 items passed, 52 s
+    PASS  mutants      2 of 2 items passed, 1041 s
+    PASS  drc          3 of 3 items passed, 2880 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ifb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The mutants check names the same seven survivors as release-2 (13, 21, 22 and 28 of the run over all units; 100, 103 and 109
+of the control run). closure-4 is release 1.1 from 5b927a6 on; the placed and routed pictures in ``doc/`` and
+``runs/placement_density.png`` are closure-4's, drawn by ``make doc-picture PICTURE_RUN=closure-4`` on its build.
+
+What is left in closure-4
+=========================
+
+Of closure-4's 63 overflowing gcells (``reports/groute_congestion.rpt``), 11 lie in one column at x = 1541 um between
+y = 1699 and 1793 um, in the middle of the channel where FF1 and FF4 face each other, and the others at the mouths of the
+corridors beside C0 and C1: 13 at the west end of the corridor above C0 (x 2150 to 2350 um), 8 at its east end, 14 along G5's
+pins below C1 and 7 at that corridor's east end; 6 more lie where the band meets the west ends of G1 and G4 (x 1100 to
+1150 um) and 4 elsewhere. Each is one to three tracks over.
+
+The channel's column is the middle of the feedforward memories' read-out. The memory's data pins are spread evenly over its
+784 um width (pin b about 11.2 um from pin b-1, with the address pins in the middle). Bit i of a kicker's field is chosen
+from pins i, 16+i, 32+i and 48+i, 180 um apart, and the anchors hold its register at the mean of those four pins, between 307
+and 476 um from the memory's west edge. The table read-back chooses between pins j and 32+j, 415 um apart, by the select
+registers in the middle. Of the 263 nets that the congestion report lists in the column, 40 are FF1 and FF4 read data to their
+read-out, read-back and BIST gates, 52 BIST nets, 28 the read-out itself and 13 write data; most of the other 123 are buffer
+pairs that timing repair put on these and the memories' input nets.
+
+A working copy (not committed) stored bit i of field f at pin 4i+f in the feedforward wrappers, so that each read-out and
+read-back gate takes neighbouring pins. Its global routes (run expY1, with ``ISLAND_EAST=170``) had no overflow left in that
+channel, but the bench runs ``bist`` and ``bist_held`` failed: they read the BIST backgrounds back through the register port and
+expect them in the memory's own bit order (``macro 8 word 2 half 0 reads 0x0000ffff after the BIST run, expected
+0x55555555``). The bit order is thus part of what the locked bench holds, and the change was dropped. The same working copy
+tried C0 and C1 with their pins facing each other across a 110 um channel (run expX1): 447 overflowing gcell layers, most at
+the corridors' ends, so that was dropped as well.
+
+The corridors carry G2's and G5's read data west to lane groups 2 and 5, which sit at (990, 1351) and (1607, 1078) um, far
+from their memories, because the east part of the band holds the state unit and the allocation unit around C0 and C1; and
+the allocation unit's two planes, placed north and south of the island, reach its accumulator and kick registers in the gap
+east of it through the same corridors. C0 and C1 100 um from the east edge had been worse (expL1 to expL3); further west:
+
+.. list-table:: C0 and C1 further from the east edge, global routing, 4 threads
+   :header-rows: 1
+
+   * - run
+     - setting
+     - overflow Metal1 / 2 / 3 / 4 / 5 (gcells)
+     - gcell layers
+     - setup, hold at global routing (ns)
+   * - closure-4 (and expI1 to expI3)
+     - 130 um
+     - 3 / 0 / 20 / 2 / 42
+     - 67 (65 to 67)
+     - +0.479, +0.066
+   * - expX2
+     - 170 um
+     - 5 / 2 / 8 / 3 / 21
+     - 39
+     - +0.328, +0.137
+   * - expX4
+     - 170 um, second draw
+     - 5 / 1 / 17 / 2 / 38
+     - 63
+     - -0.034, -0.072
+   * - expX5
+     - 170 um, north channel 120 um
+     - 9 / 1 / 15 / 2 / 20
+     - 47
+     - +0.371, +0.127
+   * - expX3
+     - 210 um
+     - 10 / 1 / 23 / 11 / 45
+     - 90
+     - +0.028, +0.034
+
+170 um helps on the draws seen, but no run reached zero, the channel column stayed (7 to 9 gcells, also at a 120 um north
+channel), and the floorplan check and the plan hold C0 and C1 at 130 um, so the release keeps 130 um.
+
 Not done
 ========
 
 - No setting reached zero overflow, so the goal of release 1.1 is still not met; closure-4 leaves 67 overflowing gcell layers.
-- ``signoff run --release`` was not run on closure-4.
+- No layout was built with C0 and C1 at 170 um beyond global routing.
+- The scan enable's hold buffers (45 to 60) were not looked into.
 - expF1 and expF1s came out larger than closure-3 (62.36% and 62.23%); closure-4 is within the 62% rule (61.92%).
 - The settings of expI1 were taken to GDS in ivar-1 only after this table of runs, on 4 threads; the release flow runs on 8.
 - The project's floorplan check refuses an inset east column (not flush with the core's edge); that rule was not changed. C2
