@@ -555,3 +555,12 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      - overflow_after_1_1.rst
+   * - ci-13
+     - .ci/run on a clean clone of e0750ea, empty HOME
+     - 16 of 16 steps in 1060 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-4's
+     -
+     - overflow_after_1_1.rst
