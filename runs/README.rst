@@ -564,3 +564,13 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - final DEF byte for byte closure-4's
      -
      - overflow_after_1_1.rst
+   * - expX1, expY1
+     - global routing in a working copy whose changes were not committed: C0 and C1 with their pins facing across a 110 um
+       channel (expX1); feedforward wrappers storing bit i of field f at pin 4i+f, with ``ISLAND_EAST=170`` (expY1)
+     - +0.447, +0.236 (global route)
+     - 0.000, 0.000
+     - +0.016, +0.123
+     - 126 / 189, 24 / 39 (all layers 447, 71)
+     - expY1: bench runs bist and bist_held fail (bit order read back through the register port); both dropped
+     -
+     - overflow_after_1_1.rst

@@ -323,7 +323,7 @@ What is left in closure-4
 =========================
 
 Of closure-4's 63 overflowing gcells (``reports/groute_congestion.rpt``), 11 lie in one column at x = 1541 um between
-y = 1699 and 1793 um, in the middle of the channel where FF1 and FF4 face each other, and the others at the mouths of the
+y = 1699 and 1793 um, in the middle of the channel where FF1 and FF4 face each other, and 42 at the mouths of the
 corridors beside C0 and C1: 13 at the west end of the corridor above C0 (x 2150 to 2350 um), 8 at its east end, 14 along G5's
 pins below C1 and 7 at that corridor's east end; 6 more lie where the band meets the west ends of G1 and G4 (x 1100 to
 1150 um) and 4 elsewhere. Each is one to three tracks over.
@@ -332,13 +332,16 @@ The channel's column is the middle of the feedforward memories' read-out. The me
 784 um width (pin b about 11.2 um from pin b-1, with the address pins in the middle). Bit i of a kicker's field is chosen
 from pins i, 16+i, 32+i and 48+i, 180 um apart, and the anchors hold its register at the mean of those four pins, between 307
 and 476 um from the memory's west edge. The table read-back chooses between pins j and 32+j, 415 um apart, by the select
-registers in the middle. Of the 263 nets that the congestion report lists in the column, 40 are FF1 and FF4 read data to their
-read-out, read-back and BIST gates, 52 BIST nets, 28 the read-out itself and 13 write data; most of the other 123 are buffer
-pairs that timing repair put on these and the memories' input nets.
+registers in the middle. Of the 263 nets that the congestion report lists in the column, sorted by the names of the nets
+and of the registers at their ends (a script in a scratch folder, not committed): 40 are FF1 and FF4 read data to their
+read-out, read-back and BIST gates, 52 BIST nets, 28 the read-out itself, 13 write data, 5 clock and 2 read-back; of the other
+123, most are nets of buffers and inverters that timing repair added (named rebuffer*), many of them on FF4's input pins. Which
+signals those buffers carry was not traced.
 
 A working copy (not committed) stored bit i of field f at pin 4i+f in the feedforward wrappers, so that each read-out and
 read-back gate takes neighbouring pins. Its global routes (run expY1, with ``ISLAND_EAST=170``) had no overflow left in that
-channel, but the bench runs ``bist`` and ``bist_held`` failed: they read the BIST backgrounds back through the register port and
+channel (Metal1 to 5: 5 / 1 / 24 / 2 / 39, 71 gcell layers, 37 gcells of them at the west mouth of the corridor above C0 on
+this draw), but the bench runs ``bist`` and ``bist_held`` failed: they read the BIST backgrounds back through the register port and
 expect them in the memory's own bit order (``macro 8 word 2 half 0 reads 0x0000ffff after the BIST run, expected
 0x55555555``). The bit order is thus part of what the locked bench holds, and the change was dropped. The same working copy
 tried C0 and C1 with their pins facing each other across a 110 um channel (run expX1): 447 overflowing gcell layers, most at
@@ -346,8 +349,8 @@ the corridors' ends, so that was dropped as well.
 
 The corridors carry G2's and G5's read data west to lane groups 2 and 5, which sit at (990, 1351) and (1607, 1078) um, far
 from their memories, because the east part of the band holds the state unit and the allocation unit around C0 and C1; and
-the allocation unit's two planes, placed north and south of the island, reach its accumulator and kick registers in the gap
-east of it through the same corridors. C0 and C1 100 um from the east edge had been worse (expL1 to expL3); further west:
+the allocation unit's two planes are placed north and south of the island and its accumulator and kick registers in the gap
+east of it, so that, by these places, their wires pass the same corridors (those wires were not counted). C0 and C1 100 um from the east edge had been worse (expL1 to expL3); further west:
 
 .. list-table:: C0 and C1 further from the east edge, global routing, 4 threads
    :header-rows: 1
@@ -385,6 +388,9 @@ east of it through the same corridors. C0 and C1 100 um from the east edge had b
 
 170 um helps on the draws seen, but no run reached zero, the channel column stayed (7 to 9 gcells, also at a 120 um north
 channel), and the floorplan check and the plan hold C0 and C1 at 130 um, so the release keeps 130 um.
+
+**ci-13** is ``.ci/run`` on a clean clone of e0750ea (the README, documents and pictures of release 1.1 on closure-4) with an
+empty HOME: 16 of 16 steps passed in 1060 s, and its final DEF is byte for byte closure-4's.
 
 Not done
 ========
