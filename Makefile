@@ -44,7 +44,7 @@ CORE_AREA := 20 20 3010 2000
 PLACE_SITE := CoreSite
 MACRO_HALO := 5
 # Channels between the macro rows that face each other, in um
-NORTH_CHANNEL ?= 110
+NORTH_CHANNEL ?= 80
 SOUTH_CHANNEL ?= 110
 # C2 back to back with G5; the other east-side settings are trials, off (see the record of the global-route overflow after
 # release 1.1)

@@ -345,6 +345,16 @@ instead of every memory's word crossing the north channel. A table read is ackno
 stage; the macros are free at the same edge as before. (Release 1.1; the reason is in *Release 1.1: channel, hold buffers and
 read-back* in ``runs/``.)
 
+The word bits above are the word's order, which the bench, the register port and the sequencer see. At the pins of a feedforward
+memory the wrapper interleaves the four 16-bit fields: bit i of field f (word bit 16f + i) lies at macro bit 8 (i div 2) + 2f +
+i mod 2. The four fields' bit i then lie within eight pins of each other, and so do bits j and 32 + j, so the read-out of a
+bunch's field and the table read-back take their bits from one place in front of the memory instead of from pins 180 um and
+415 um apart. Every bit keeps the parity of its index, so the BIST's solid and checkerboard backgrounds read the same in
+either order, and the BIST compares each quarter of the pins as before. The order is wiring between the macro and the
+wrapper's registers only; the output register holds the pins' order. The gain and constrained memories keep the plain order:
+their read data goes whole to a lane group or the allocation unit, and the one trial with the gain memories interleaved too
+(run expIB) overflowed in more gcells (closure-5; *Global-route overflow after release 1.1* in ``runs/``).
+
 Ownership
 ---------
 
@@ -487,7 +497,7 @@ Back-to-back rows stand 10 um apart.
    * - N1 (north edge)
      - R0
      - FF0 FF1 FF2
-     - north channel (110 um; 80 um up to release 1.0)
+     - north channel (80 um; 110 um in layouts closure-3 and closure-4)
    * - N2
      - MX
      - FF3 FF4 FF5
@@ -495,7 +505,7 @@ Back-to-back rows stand 10 um apart.
    * - N3
      - R0
      - G0 G1 G2
-     - centre band (592 um; 622 um in release 1.1, 652 um up to release 1.0)
+     - centre band (622 um; 592 um in closure-4, 652 um up to release 1.0)
    * - S3
      - MX
      - G3 G4 G5
@@ -518,13 +528,15 @@ the allocation unit around them and the kick output registers between them and t
 band and both column gaps. Each lane group sits nearest its gain memory's pins behind one transport register, and G6 and G7 reach
 their lane groups in the gaps.
 
-The vertical sizes follow from the macro height of 191.34 um. Six rows take 1148.0 um, the two channels 220 um (110 um each)
-and the two back-to-back gaps 20 um, so the centre band keeps 1980 - 1388.0 = 592.0 um of the core height. Up to release 1.0
-both channels were 80 um and the band 652 um. The north channel was widened in release 1.1, because six feedforward memories
-face it with their data, write and BIST pins, and the global routes of the 80 um channel overflowed between FF1 and FF4 even
-once their read-out was placed in front of the pins (runs expE and expK; *Release 1.1: channel, hold buffers and read-back* in
-``runs/``). The south channel was widened after release 1.1 for the same reason at its mouth by FF6 and G6 (*Global-route
-overflow after release 1.1* in ``runs/``).
+The vertical sizes follow from the macro height of 191.34 um. Six rows take 1148.0 um, the channels 190 um (80 um north, 110 um
+south) and the two back-to-back gaps 20 um, so the centre band keeps 1980 - 1358.0 = 622.0 um of the core height. Up to release
+1.0 both channels were 80 um and the band 652 um. The south channel was widened after release 1.1 for its mouth by FF6 and G6
+(*Global-route overflow after release 1.1* in ``runs/``). The north channel was 110 um in layouts closure-3 and closure-4,
+because six feedforward memories face it and the global routes of the 80 um channel overflowed between FF1 and FF4, where each
+field's read-out gathered bits i, 16 + i, 32 + i and 48 + i, 180 um apart, even once it was placed in front of the pins (runs
+expE and expK; *Release 1.1: channel, hold buffers and read-back* in ``runs/``). Since the feedforward wrappers interleave the
+fields at the pins (Memories), that gather lies within eight pins, and the channel is 80 um again: the 30 um went to the centre
+band, whose corridors above C0 and below C1 carried most of the overflow that was left (closure-5).
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,11 @@
 # read-out of the feedforward memories in the north rows (FF0 to FF5) was seen to cross the crowded channel; FF6 and FF7 in
 # the south channel and the gain and constrained memories' wrappers are left to placement, since anchors there only moved
 # logic into the south channel (see the record of release 1.1):
-#  - the feedforward read-out: bit i of a kicker's field comes from data bits i, 16+i, 32+i and 48+i of its memory,
-#    and its register (and the kicker's control bits) is held at the mean position of those four pins;
-#  - each wrapper's BIST check registers, with each quarter's mismatch flag at the mean position of its 16 pins;
+#  - the feedforward read-out: bit i of a kicker's field comes from the four fields' bit i, which the wrapper puts
+#    within eight pins of each other, and its register (and the kicker's control bits) is held at the mean position of
+#    those four pins;
+#  - each wrapper's BIST check registers, with the mismatch flag of each quarter of the pins at the mean position of
+#    its 16 pins;
 #  - each wrapper's read-back select registers, at the middle of its data pins;
 #  - the table read register, which gathers the read-back groups of the memories for the register port, at the top of
 #    the centre band in the west column gap, the gap that leads to the register port's logic. Read-back from the east
@@ -41,6 +43,12 @@ proc pin_front {macro bits} {
     set y [expr {[$outline yMax] + $anchor_offset}]
   }
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $y]
+}
+
+# Pin of bit i of field f (bits 16f+15 to 16f) of a feedforward memory's word: the wrapper interleaves the fields,
+# so that the four fields' bit i lie within eight pins (*Memories* in the plan)
+proc word_pin {field bit} {
+  return [expr {8 * ($bit / 2) + 2 * $field + $bit % 2}]
 }
 
 proc anchor {name x y} {
@@ -114,7 +122,7 @@ foreach macro [$block getInsts] {
 
   # Feedforward read-out of a kicker's memory
   for {set bit 0} {$bit < 16} {incr bit} {
-    lassign [pin_front $macro [list $bit [expr {16 + $bit}] [expr {32 + $bit}] [expr {48 + $bit}]]] x y
+    lassign [pin_front $macro [list [word_pin 0 $bit] [word_pin 1 $bit] [word_pin 2 $bit] [word_pin 3 $bit]]] x y
     if {$bit < 14} {
       anchor "u_seq.feedforward_q\[[expr {14 * $kicker + $bit}]\]\$_DFFE_PP_" $x $y
     } elseif {$kicker < 6} {

@@ -368,7 +368,7 @@ module ifb #(
       .address_next (gain_address),
       .write_data   (macro_wdata),
       .write_upper  (macro_upper),
-      .rdata        (gain_rdata[g]),
+      .read_data    (gain_rdata[g]),
       .readback_select (readback_select[0 + g]),
       .readback_upper  (readback_upper),
       .readback_data   (readback_data[0 + g]),
@@ -386,7 +386,8 @@ module ifb #(
   // feedforward and control word memories
   for (genvar g = 0; g < 8; g++) begin : gen_ff
     ifb_sram #(
-      .ADDR_WIDTH (9)
+      .ADDR_WIDTH (9),
+      .INTERLEAVE (1'b1)
     ) u_ff (
       .clk          (clk_core),
       .rst_core_n   (rst_core_n),
@@ -396,7 +397,7 @@ module ifb #(
       .address_next (ff_address),
       .write_data   (macro_wdata),
       .write_upper  (macro_upper),
-      .rdata        (ff_rdata[g]),
+      .read_data    (ff_rdata[g]),
       .readback_select (readback_select[8 + g]),
       .readback_upper  (readback_upper),
       .readback_data   (readback_data[8 + g]),
@@ -424,7 +425,7 @@ module ifb #(
       .address_next (cons_address[g]),
       .write_data   (macro_wdata),
       .write_upper  (macro_upper),
-      .rdata        (cons_rdata[g]),
+      .read_data    (cons_rdata[g]),
       .readback_select (readback_select[16 + g]),
       .readback_upper  (readback_upper),
       .readback_data   (readback_data[16 + g]),

@@ -1,7 +1,12 @@
 // Memory wrapper
 
 module ifb_sram #(
-  parameter int ADDR_WIDTH = 9
+  parameter int ADDR_WIDTH = 9,
+  // With INTERLEAVE set, bit i of the word's 16-bit field f lies in macro bit 8(i/2) + 2f + i%2, so that the four
+  // fields' bit i and both halves' bit i lie within eight pins, and a field's read-out and the table read-back take
+  // their bits from one place. Every bit keeps the parity of its index, so the BIST's two-bit backgrounds read the
+  // same in either order.
+  parameter bit INTERLEAVE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_core_n,
@@ -11,7 +16,7 @@ module ifb_sram #(
   input  logic [ADDR_WIDTH-1:0] address_next,
   input  logic [31:0]           write_data,
   input  logic                  write_upper,
-  output logic [63:0]           rdata,
+  output logic [63:0]           read_data,
   input  logic                  readback_select,
   input  logic                  readback_upper,
   output logic [31:0]           readback_data,
@@ -54,6 +59,8 @@ module ifb_sram #(
   logic [ADDR_WIDTH-1:0] macro_bist_address;
   logic [1:0]            macro_bist_pattern;
   logic [63:0]           macro_dout;
+  logic [63:0]           macro_din;
+  logic [63:0]           rdata;
   logic                  macro_read;
   logic                  bist_read;
   logic                  read_pending;
@@ -135,7 +142,14 @@ module ifb_sram #(
     macro_bist_pattern <= bist_pattern_q;
   end
 
-  assign macro_mask = {{32{macro_upper}}, {32{~macro_upper}}};
+  // Word order at the macro's pins: plain, or interleaved by field. The output register rdata holds the pins' order,
+  // read_data the word's.
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : gen_order
+    localparam int LOGICAL = INTERLEAVE ? 16 * ((bit_index % 8) / 2) + 2 * (bit_index / 8) + bit_index % 2 : bit_index;
+    assign macro_din[bit_index] = macro_wdata[LOGICAL % 32];
+    assign macro_mask[bit_index] = LOGICAL >= 32 ? macro_upper : ~macro_upper;
+    assign read_data[LOGICAL] = rdata[bit_index];
+  end
 
   // Macro
   if (ADDR_WIDTH == 9) begin : gen_macro
@@ -145,7 +159,7 @@ module ifb_sram #(
       .A_WEN       (macro_wen),
       .A_REN       (macro_ren),
       .A_ADDR      (macro_address),
-      .A_DIN       ({2{macro_wdata}}),
+      .A_DIN       (macro_din),
       .A_DLY       (1'b1),
       .A_DOUT      (macro_dout),
       .A_BM        (macro_mask),
@@ -165,7 +179,7 @@ module ifb_sram #(
       .A_WEN       (macro_wen),
       .A_REN       (macro_ren),
       .A_ADDR      (macro_address),
-      .A_DIN       ({2{macro_wdata}}),
+      .A_DIN       (macro_din),
       .A_DLY       (1'b1),
       .A_DOUT      (macro_dout),
       .A_BM        (macro_mask),
@@ -231,7 +245,7 @@ module ifb_sram #(
     end
   end
 
-  // Compare each quarter, then hold the fail flag
+  // Compare each quarter of the pins, then hold the fail flag
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bist_mismatch <= '0;
@@ -265,6 +279,6 @@ module ifb_sram #(
     end
   end
 
-  assign readback_data = readback_select_q ? (readback_upper_q ? rdata[63:32] : rdata[31:0]) : 32'd0;
+  assign readback_data = readback_select_q ? (readback_upper_q ? read_data[63:32] : read_data[31:0]) : 32'd0;
 
 endmodule
