@@ -74,9 +74,9 @@ reason = "cfg_rst_n is asserted asynchronously and released through the cfg_clk 
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg.cfg_rdata"]
+from = ["u_cfg.*"]
 to = ["scan_out"]
-reason = "scan chain 5 ends on a register of the cfg_clk side (cfg_rdata), and scan_out is read only in scan shift, where every register runs on test_clk; in functional modes its value is not used, and the constraints bound the path to one clk period"
+reason = "a scan chain that holds the cfg_clk side's registers may end on one of them (which one follows from the placement that orders the chain: cfg_rdata in closure-4, held_wdata[19] in closure-5), and scan_out is read only in scan shift, where every register runs on test_clk; in functional modes its value is not used, and the constraints bound the path from any cfg_clk register to scan_out to one clk period"
 
 [[crossing]]
 scheme = "qualified"
