@@ -127,3 +127,12 @@ the RTL (sign-off run bench-final).
      - moderate
      - C2 stands back to back with G5, and the south channel is 110 um.
      - floorplan check (``--c2-back-to-back``), global routing of runs expI1 to expI3 (no overflow at the east edge in three draws)
+   * - L-2
+     - Each feedforward memory's read-out took bit i of its four fields from pins i, 16+i, 32+i and 48+i, 180 um apart, and its
+       table read-back bits j and 32+j, 415 um apart, so the global routes overflowed in a column of gcells where FF1 and FF4
+       face each other: 11 gcells in closure-4, with the north channel widened to 110 um for it.
+     - moderate
+     - The feedforward wrappers interleave the fields at the pins (bit i of field f at pin 8 (i div 2) + 2f + i mod 2, so each
+       bit keeps the parity of its index), and the north channel is 80 um again.
+     - bench runs ``bist``, ``bist_held``, ``bist_fault`` and ``regport`` (BIST backgrounds and table words read back in the
+       word's order); global routing of closure-5 (no overflow in the north channel)

@@ -416,7 +416,7 @@ tap passes through a gap in the block's outer VDD trunk with 5 um to spare on ei
 Supply enters only at six VDD and six VSS pins on TopMetal2, three a rail on each of the north and south edges (a quarter, half
 and three quarters along, VDD 25 um west and VSS 25 um east of each point, 30 um wide). Connect them to the chip's TopMetal2 rails. Of the 2% (24 mV) of drop allowed a rail at 1.25 times the peak
 power, the block takes 12 mV from its taps to its cells and your rails may take 12 mV up to the taps. The peak is the in-train
-workload (91.3 mW on closure-4, the layout of release 1.1; 89.3 mW on closure-3), and the current of each tap, the block's drop and its drop maps are given in
+workload (91.1 mW on closure-5, the layout of release 1.1; 91.3 mW on closure-4, 89.3 mW on closure-3), and the current of each tap, the block's drop and its drop maps are given in
 *Yellowtail-IFB power and supply integrity*.
 
 Views
@@ -471,7 +471,7 @@ and hold checks where sign-off bounds them by one ``clk`` period, ``scan_in`` ca
 scan path has, and the multicycle path from ``scan_en`` to the falling-edge registers is lost. At the chip, constrain these
 ports as the mode files do.
 
-``scan_out[4]`` comes from a register on ``cfg_clk`` (the end of chain 4 in closure-3 and closure-4; chain 5 up to release 1.0), so its arcs
+``scan_out[4]`` comes from a register on ``cfg_clk`` (the end of chain 4 from closure-3 on: ``held_wdata[19]`` in closure-5, ``cfg_rdata`` before; chain 5 up to release 1.0), so its arcs
 start at ``cfg_clk`` and ``test_clk``, while the functional budget of the scan outputs names ``clk``. ``make check-views`` lists it
 as a note. Which chain ends on the ``cfg_clk`` side follows from the stitch: take it from the views of your layout.
 
@@ -688,7 +688,7 @@ the clock tree is built. The scan pins lie on the south edge in the order ``scan
 ``scan_out[0]`` to ``scan_out[15]``, eastwards. A lockup latch (sg13g2_dllrq_1) stands where a chain passes from a rising-edge
 flop to the falling-edge flops of the memory wrappers, after the chain's first flop, and where chain 4 passes from the ``clk``
 side to the 90 flops of the ``cfg_clk`` side. Lockup latches add no shift cycle. The lengths below are those of layout run
-closure-4, the layout of release 1.1 (``scan_chains.txt`` of the run, which lists every flop in order). The flow stitches the
+closure-5, the layout of release 1.1 (``scan_chains.txt`` of the run, which lists every flop in order). The flow stitches the
 chains again in each layout run, so take the lengths from the ``scan_chains.txt`` that comes with your views.
 
 .. list-table::
@@ -697,13 +697,13 @@ chains again in each layout run, so take the lengths from the ``scan_chains.txt`
    * - chains
      - flops
      - lockup latch after flop
-   * - 0 to 2, 7 to 10, 12 to 14
+   * - 0 to 3, 6 to 10, 12 to 14
      - 901
      - 1
    * - 4
      - 901
      - 811 (``clk`` to ``cfg_clk`` side)
-   * - 3, 5, 6, 11
+   * - 5, 11
      - 901
      - none
    * - 15
@@ -777,9 +777,10 @@ The places of the macros are given in the table of section Outline and origin.
 Figures
 =======
 
-The figures below come from the layout of release 1.1, closure-4 (``make signoff`` in a clean clone of commit 1cbcfad), and its
-whole sign-off run signoff-closure4, which ended in SIGNOFF PASS, recorded in *Global-route overflow after release 1.1*. The
-clock insertion delays were measured on closure-3 (release 1.1's first layout) and not again on closure-4.
+The figures below come from the layout of release 1.1, closure-5 (``make signoff`` in a clean clone of commit 06ff854), and its
+whole sign-off run signoff-closure5, which ended in SIGNOFF PASS, recorded in *closure-5: the feedforward fields interleaved at
+the pins*. The clock insertion delays were measured on closure-3 (release 1.1's first layout) and not again on closure-4 or
+closure-5.
 
 .. list-table::
    :header-rows: 1
@@ -789,16 +790,16 @@ clock insertion delays were measured on closure-3 (release 1.1's first layout) a
      - measured by
    * - latency from the last BPM beat to the kicks, on the final netlist
      - 25 ``clk`` cycles at 32 lanes, one bunch every 55 cycles, 512 of 512 bunches correct
-     - ``make gate-workload`` in closure-4, signoff-closure4's gatesim
+     - ``make gate-workload`` in closure-5, signoff-closure5's gatesim
    * - clock insertion delay, slow corner
      - ``clk`` 1.87 to 3.00 ns (SRAM clock pins to registers), ``cfg_clk`` 0.59 to 0.69 ns, ``test_clk`` 2.40 to 3.60 ns
      - ``make timing`` in closure-3
    * - worst setup and hold slack, every mode and corner
-     - +0.237 ns and +0.074 ns
-     - signoff-closure4
+     - +0.288 ns, +0.057 ns
+     - signoff-closure5
    * - power, in-train workload and scan shift (typical corner)
-     - 91.3 mW and 85.0 mW; sign-off's 95.6 mW
-     - ``make grid-final grid-shift`` on closure-4, signoff-closure4
+     - 91.1 mW and 84.2 mW; sign-off's 95.5 mW
+     - ``make grid-final grid-shift`` on closure-5, signoff-closure5
    * - static drop at 1.25 times the peak, block only
-     - 7.79 mV (VDD) and 6.06 mV (VSS) of the block's 12 mV (closure-4)
+     - 8.26 mV (VDD) and 6.65 mV (VSS) of the block's 12 mV (closure-5)
      - ``make grid-final``, and sign-off's ir check

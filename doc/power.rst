@@ -7,10 +7,21 @@ over the cells and the memories, and Metal1 rails. Your chip's rails connect to 
 each operating case, the block's own static drop and grid currents, the current of every tap, and the share of the drop
 budget that is left for your rails.
 
+Release 1.1 on closure-5
+========================
+
+From commit bc5b1d1 release 1.1 is layout closure-5 (the feedforward memories' fields interleaved at their pins and an 80 um
+north channel; the grid is unchanged). Its own checks ran ``make grid-final grid-shift`` with these results at 1.25 times the
+analysed power, typical corner: in-train workload 91.1 mW analysed, block drop 8.26 mV (VDD) and 6.65 mV (VSS); scan shift
+84.2 mW, 6.93 and 4.60 mV; worst current density 10.9% of the LEF's limit (a Metal1 rail), Metal5 10.3%, 9.3% in the vias,
+taps 3.9% (18.84 mA at most). Sign-off's power check reports 95.5 mW for the workload (signoff-closure5), and its ir check
+passes. The detailed tables, tap currents and maps below were made on closure-3 and were not drawn again for closure-4 or
+closure-5.
+
 Release 1.1 on closure-4
 ========================
 
-From commit 5b927a6 release 1.1 is layout closure-4 (C2 back to back with G5, a 110 um south channel and placement density
+From commit 5b927a6 until closure-5 release 1.1 was layout closure-4 (C2 back to back with G5, a 110 um south channel and placement density
 0.65; the grid is unchanged). Its own checks ran ``make grid-final grid-shift`` with these results at 1.25 times the analysed
 power, typical corner: in-train workload 91.3 mW analysed, block drop 7.79 mV (VDD) and 6.06 mV (VSS); scan shift 85.0 mW,
 6.79 and 5.62 mV; worst current density 10.3% of the LEF's limit (Metal5), 8.8% in the vias, taps 3.9% (18.81 mA at most).

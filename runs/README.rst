@@ -574,3 +574,95 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - expY1: bench runs bist and bist_held fail (bit order read back through the register port); both dropped
      -
      - overflow_after_1_1.rst
+   * - expIA, expIA2, expIA3
+     - global routing, the feedforward wrappers interleaving the fields at the pins (RTL of 65b78df), north channel 110 um,
+       placement draws 1 to 3, 4 threads
+     - +0.475, +0.240, +0.252 (global route)
+     - 0.000
+     - -0.099, -0.096, -0.014
+     - 7 / 20, 25 / 37, 59 / 83 (all layers 29, 68, 183)
+     -
+     -
+     - closure_5.rst
+   * - expIB
+     - as expIA with the gain memories interleaved too (working copy, not committed)
+     - +0.429 (global route)
+     - 0.000
+     - -0.000
+     - 29 / 43 (all layers 78)
+     -
+     -
+     - closure_5.rst
+   * - expIC
+     - as expIA with ``ISLAND_EAST=170``
+     - +0.252 (global route)
+     - 0.000
+     - -0.013
+     - 13 / 23 (all layers 36)
+     -
+     -
+     - closure_5.rst
+   * - expIN80, c5-groute
+     - as expIA with ``NORTH_CHANNEL=80``, 4 threads; the same from a clone of 65b78df, 8 threads
+     - +0.452 (global route)
+     - 0.000
+     - +0.101
+     - 4 / 3 (all layers 8), both
+     -
+     -
+     - closure_5.rst
+   * - c5s2, c5s3
+     - as c5-groute, placement draws 2 and 3, 3 threads
+     - +0.226, +0.438 (global route)
+     - 0.000
+     - -0.095, +0.121
+     - 3 / 6, 55 / 89 (all layers 12, 172)
+     -
+     -
+     - closure_5.rst
+   * - expN80s1 to expN80s3
+     - working copy (not committed) whose wrapper output register held the word's order, north channel 80 um, draws 1 to 3
+     - +0.204, +0.184, +0.321 (global route)
+     - 0.000
+     - +0.067, +0.142, -0.138
+     - 32 / 44, 8 / 11, 24 / 36 (all layers 94, 26, 65)
+     -
+     -
+     - closure_5.rst
+   * - so-c5-func
+     - ``signoff run --only design,bench,coverage,mutants`` on the RTL of 65b78df
+     - PASS, 4 checks
+     -
+     -
+     -
+     - mutants 27 of 30 and 18 of 20; coverage 99.2% lines, 98.5% branches
+     -
+     - closure_5.rst
+   * - closure-5a
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 65b78df, empty HOME; stopped after sign-off's crossings
+       check failed
+     -
+     -
+     -
+     - 4 / 3
+     - crossings 10 of 13 (chain 4 ends on ``held_wdata[19]``, unlisted); every other check that ended passed
+     -
+     - closure_5.rst
+   * - closure-5, signoff-closure5
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 06ff854, empty HOME, 8 threads
+     - +0.288 (sign-off)
+     - 0.000
+     - +0.057 (sign-off)
+     - 4 / 3 (all layers 8)
+     - SIGNOFF PASS, 29 checks; own checks pass; hold buffers 1,507
+     - 62.03%
+     - closure_5.rst
+   * - release-4
+     - ``signoff run signoff/ifb.toml --release`` at bc5b1d1 on the build of closure-5 (52 minutes)
+     - +0.288 (sign-off)
+     - 0.000
+     - +0.057 (sign-off)
+     -
+     - SIGNOFF PASS, 30 checks, release bars, record 24 of 24
+     - 62.03%
+     - closure_5.rst

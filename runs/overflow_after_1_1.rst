@@ -343,7 +343,9 @@ read-back gate takes neighbouring pins. Its global routes (run expY1, with ``ISL
 channel (Metal1 to 5: 5 / 1 / 24 / 2 / 39, 71 gcell layers, 37 gcells of them at the west mouth of the corridor above C0 on
 this draw), but the bench runs ``bist`` and ``bist_held`` failed: they read the BIST backgrounds back through the register port and
 expect them in the memory's own bit order (``macro 8 word 2 half 0 reads 0x0000ffff after the BIST run, expected
-0x55555555``). The bit order is thus part of what the locked bench holds, and the change was dropped. The same working copy
+0x55555555``). The bit order is thus part of what the locked bench holds, and the change was dropped. (What the bench
+holds is the word's value, and an order that keeps each bit's parity passes it: that order became closure-5, *closure-5: the
+feedforward fields interleaved at the pins*.) The same working copy
 tried C0 and C1 with their pins facing each other across a 110 um channel (run expX1): 447 overflowing gcell layers, most at
 the corridors' ends, so that was dropped as well.
 
