@@ -23,7 +23,8 @@ the write mask are wired to the pins in that order, the output register holds th
 quarter of the pins in front of it, and the word's order is wired back from the register for the sequencer and the table
 read-back. It adds no logic. The placement anchors hold each read-out register at the mean of its four new pins. The gain and
 constrained memories keep the plain order. Bench runs on the new RTL, with the simulator: ``bist``, ``bist_held``,
-``bist_fault``, ``workload``, ``regport``, ``alloc`` and ``bist_early`` pass. Sign-off's design, bench, coverage and mutants
+``bist_fault``, ``workload`` and ``regport`` pass (``alloc`` and ``bist_early`` were run only on the uncommitted variant of
+expN80s1 to expN80s3, where they passed; every run of the bench passed on the committed RTL in sign-off's bench check). Sign-off's design, bench, coverage and mutants
 checks on the sources of the working copy (run so-c5-func, ``signoff run --only design,bench,coverage,mutants``) passed:
 coverage 99.2% of lines and 98.5% of branches by the design's own bench, mutants 27 of 30 and 18 of 20 caught with the extra
 bench, the same five survivors as before (``tb/README.rst``); the mutant numbers moved with the wrapper's line numbers.
