@@ -666,3 +666,12 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - SIGNOFF PASS, 30 checks, release bars, record 24 of 24
      - 62.03%
      - closure_5.rst
+   * - ci-14
+     - .ci/run on a clean clone of d1efc2e, empty HOME
+     - 16 of 16 steps in 906 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-5's
+     -
+     - closure_5.rst

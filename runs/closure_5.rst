@@ -177,6 +177,9 @@ commits after 06ff854 add only ``runs/signoff.csv`` from signoff-closure5 and th
 Its mutants check names the same seven survivors as release-3, by the design's own bench alone; the one that release-3 numbered
 21, ``bist_ren_q`` of gain memory 7 inverted, is now 23. closure-5 is release 1.1 from bc5b1d1 on.
 
+**ci-14** is ``.ci/run`` on a clean clone of d1efc2e (release 1.1's documents on closure-5) with an empty HOME: 16 of 16
+steps passed in 906 s, and its final DEF is byte for byte closure-5's.
+
 Before and after
 ================
 
