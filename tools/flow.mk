@@ -175,3 +175,12 @@ $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/final.hash | $(REPORTS_DIR) $(LOG_DIR)
 	@cat $(LOG_DIR)/6_final.time
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb ;
 $(RESULTS_DIR)/6_route.def: $(RESULTS_DIR)/6_route.odb ;
+
+# Global routing probe on the rail stacks: PROBE_STACKS = keep, half or none, on the global routes of RESULTS_DIR
+PROBE_STACKS ?= keep
+.PHONY: groute-probe
+groute-probe: | $(REPORTS_DIR) $(LOG_DIR)
+	@test -f $(RESULTS_DIR)/5_groute.odb || { echo "groute-probe: no $(RESULTS_DIR)/5_groute.odb"; exit 1; }
+	PROBE_STACKS=$(PROBE_STACKS) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(LAYOUT_TOOL) -exit $(FLOW_DIR)/groute_probe.tcl \
+	  > $(LOG_DIR)/groute_probe_$(PROBE_STACKS).log 2>&1 || (tail -20 $(LOG_DIR)/groute_probe_$(PROBE_STACKS).log; exit 1)
+	@tail -3 $(REPORTS_DIR)/groute_probe_$(PROBE_STACKS).txt
