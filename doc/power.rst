@@ -21,18 +21,19 @@ closure-5.
 Release 1.1 on closure-4
 ========================
 
-From commit 5b927a6 until closure-5 release 1.1 was layout closure-4 (C2 back to back with G5, a 110 um south channel and placement density
-0.65; the grid is unchanged). Its own checks ran ``make grid-final grid-shift`` with these results at 1.25 times the analysed
-power, typical corner: in-train workload 91.3 mW analysed, block drop 7.79 mV (VDD) and 6.06 mV (VSS); scan shift 85.0 mW,
-6.79 and 5.62 mV; worst current density 10.3% of the LEF's limit (Metal5), 8.8% in the vias, taps 3.9% (18.81 mA at most).
-Sign-off's power check reports 95.6 mW for the workload (signoff-closure4), and its ir check passes. The detailed tables, tap
-currents and maps below were made on closure-3, release 1.1's first layout, and were not drawn again for closure-4.
+From commit 5b927a6 until closure-5 release 1.1 was layout closure-4 (C2 back to back with G5, a 110 um south channel and
+placement density 0.65; the grid is unchanged). Its own checks ran ``make grid-final grid-shift`` with these results at 1.25
+times the analysed power, typical corner: in-train workload 91.3 mW analysed, block drop 7.79 mV (VDD) and 6.06 mV (VSS);
+scan shift 85.0 mW, 6.79 and 5.62 mV; worst current density 10.3% of the LEF's limit (Metal5), 8.8% in the vias, taps 3.9%
+(18.81 mA at most). Sign-off's power check reports 95.6 mW for the workload (signoff-closure4), and its ir check passes. The
+detailed tables, tap currents and maps below were made on closure-3, release 1.1's first layout, and were not drawn again
+for closure-4.
 
 Release 1.1 on closure-3
 ========================
 
-The first layout of release 1.1, closure-3, was analysed the same way by ``make grid-final grid-shift`` in its own checks; the grid
-is unchanged. These are its figures, against closure-2's (release 1.0):
+The first layout of release 1.1, closure-3, was analysed the same way by ``make grid-final grid-shift`` in its own checks;
+the grid is unchanged. These are its figures, against closure-2's (release 1.0):
 
 .. list-table:: closure-3 (release 1.1) against closure-2 (release 1.0), typical corner, 1.25 times the analysed power
    :header-rows: 1

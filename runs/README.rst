@@ -675,3 +675,58 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - final DEF byte for byte closure-5's
      -
      - closure_5.rst
+   * - gc-c1, gc-c2
+     - global routing, the router's nets weighted without timing (working copy, not committed), draws 1 and 2
+     - +0.025, +0.065 (global route)
+     - 0.000
+     - -0.004, +0.057
+     - 2 / 5, 7 / 2 (all layers 9, 10)
+     -
+     -
+     - corridor_mouths.rst
+   * - t1, t2, t3
+     - global routing; placer's own reserves 0.25 on Metal3 and Metal5 (t1), ``GPL_RC_METRIC=0.95`` and ``0.9`` (t2, t3)
+     - +0.204, +0.356, +0.263 (global route)
+     - 0.000
+     - +0.069, +0.092, +0.089
+     - 6 / 7, 7 / 2, 3 / 7 (all layers 16, 11, 13)
+     -
+     -
+     - corridor_mouths.rst
+   * - u1, u2
+     - global routing; ``GPL_TIMING_DRIVEN=0`` (u1); swollen cells' density capped at 0.85 (u2, working copy)
+     - +0.226, +0.452 (global route)
+     - 0.000
+     - +0.045, +0.101
+     - 65 / 72, 4 / 3 (all layers 154, 8)
+     -
+     -
+     - corridor_mouths.rst
+   * - r1, r2, r3, v1
+     - global routing, table read-back in seven groups (RTL working copy, not committed), draws 1 to 3; v1 as r1 without
+       timing-driven placement
+     - +0.469, +0.461, +0.145, +0.090 (global route)
+     - 0.000
+     - +0.054, +0.095, -0.230, +0.053
+     - 20 / 28, 1 / 0, 6 / 16, 56 / 80 (all layers 51, 4, 22, 152)
+     - bench's 11 runs pass in the simulator on the working copy
+     -
+     - corridor_mouths.rst
+   * - h1, h2, h3
+     - global routing, the grid with half the rail stacks (working copy, not committed), draws 1 to 3
+     - -0.109, +0.458, +0.243 (global route)
+     - 0.000
+     - +0.091, +0.027, -0.058
+     - 3 / 1, 1 / 0, 62 / 104 (all layers 7, 2, 193)
+     -
+     -
+     - corridor_mouths.rst
+   * - probe-c5
+     - ``make groute-probe`` on closure-5's global routes, rail stacks kept, halved and taken away, 1 thread
+     -
+     -
+     -
+     - 1 / 4, 3 / 0, 2 / 0 (all layers 6, 5, 2)
+     - 5, 4 and 1 of them in or beside a rail-stack column
+     -
+     - corridor_mouths.rst

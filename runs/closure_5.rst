@@ -19,15 +19,16 @@ reads back unchanged: every bit must keep the parity of its index. Bit i of fiel
 so, and still puts the four fields' bit i, and bits j and 32+j, within eight pins of each other.
 
 Commit 65b78df makes that the order of the feedforward wrappers (``INTERLEAVE`` in ``rtl/ifb_sram.sv``): the write data and
-the write mask are wired to the pins in that order, the output register holds the pins' order, so the BIST still compares each
-quarter of the pins in front of it, and the word's order is wired back from the register for the sequencer and the table
-read-back. It adds no logic. The placement anchors hold each read-out register at the mean of its four new pins. The gain and
-constrained memories keep the plain order. Bench runs on the new RTL, with the simulator: ``bist``, ``bist_held``,
+the write mask are wired to the pins in that order, the output register holds the pins' order, so the BIST still compares
+each quarter of the pins in front of it, and the word's order is wired back from the register for the sequencer and the
+table read-back. It adds no logic. The placement anchors hold each read-out register at the mean of its four new pins. The
+gain and constrained memories keep the plain order. Bench runs on the new RTL, with the simulator: ``bist``, ``bist_held``,
 ``bist_fault``, ``workload`` and ``regport`` pass (``alloc`` and ``bist_early`` were run only on the uncommitted variant of
-expN80s1 to expN80s3, where they passed; every run of the bench passed on the committed RTL in sign-off's bench check). Sign-off's design, bench, coverage and mutants
-checks on the sources of the working copy (run so-c5-func, ``signoff run --only design,bench,coverage,mutants``) passed:
-coverage 99.2% of lines and 98.5% of branches by the design's own bench, mutants 27 of 30 and 18 of 20 caught with the extra
-bench, the same five survivors as before (``tb/README.rst``); the mutant numbers moved with the wrapper's line numbers.
+expN80s1 to expN80s3, where they passed; every run of the bench passed on the committed RTL in sign-off's bench check).
+Sign-off's design, bench, coverage and mutants checks on the sources of the working copy (run so-c5-func, ``signoff run
+--only design,bench,coverage,mutants``) passed: coverage 99.2% of lines and 98.5% of branches by the design's own bench,
+mutants 27 of 30 and 18 of 20 caught with the extra bench, the same five survivors as before (``tb/README.rst``); the mutant
+numbers moved with the wrapper's line numbers.
 
 Global routing
 ==============
@@ -90,10 +91,10 @@ No run had overflow left in the channel between FF1 and FF4 at 110 um, and only 
 fields across the memory) had it at 80 um. The netlist of 65b78df is byte for byte expIA's, and c5-groute on 8 threads gave
 expIN80's figures on 4. The draws spread widely: the gather's column was the one overflow that came back on every draw, and
 what is left moves with the placement. Draw 3 of the committed settings (c5s3) jams the west mouth of the corridor below C1
-(x 2200 to 2300 um, y 700 to 900 um: 91 of its 172 gcells), where the nets of the congestion report are mostly buffer and
-logic nets, with the allocation unit's fallback and accumulator registers, G5's read data, C1's read data and the state
-registers among the named ones. The release takes the placer's default draw, as every layout before it; it was not chosen
-among draws.
+(x 2200 to 2300 um, y 700 to 1000 um: 91 of the 112 entries of its congestion report, which has 172 overflowing gcell layers
+in all), where the nets of the congestion report are mostly buffer and logic nets, with the allocation unit's fallback and
+accumulator registers, G5's read data, C1's read data and the state registers among the named ones. The release takes the
+placer's default draw, as every layout before it; it was not chosen among draws.
 
 The eight gcells of draw 1 are one track over each: one at C1's south-west corner (2088, 900), one vertical at its
 south-east corner (2873, 893), two in the band at x = 1181 um (y 965 and 1008), by the west ends of G1 and G4, and four at G2's
