@@ -159,10 +159,21 @@ The project's own checks ran in the same invocation and passed. Their figures:
 The hold buffers rose by 336 against closure-4, in the scan-link class (540 to 812; 323 of the 3,125 links between clock
 leaves have buffers), at ports (129 to 258: 93 on ``bpm_data`` into ``u_bpm.data_q``, 73 on ``cfg_rdata``, 61 on
 ``kick_limit``), in the register port (56 to 76) and between registers (51 to 81); the scan enable's fell from 60 to 24 and
-the others from 335 to 256. Why the new placement needs more was not traced. Every class stays below closure-2's but the
+the others from 335 to 256. Every class stays below closure-2's but the
 others (3 in closure-2; their cause is in *Release 1.1: channel, hold buffers and read-back*), so item by item against 1.0 the
 figures are as closure-4's. The static drop rose by 0.47 and 0.59 mV with the workload's power falling slightly; the worst
 drop moved to a clock buffer by C0 (2372, 1168 um), and all stay within the block's 12 mV.
+
+The rise comes from the ECO. ``reports/hold_buffers.txt`` of the two builds gives the stage that added each buffer: the tree
+step added 120 and 129, the repair on the global routes 636 and 589, and the ECO 415 and 789 in closure-4 and closure-5. The
+ECO's session at the fast corner (``reports/eco_summary_hold.txt``, ``logs/6_eco_hold.log``) found the routed layout's worst
+hold at +0.027 ns with 32 endpoints under its 0.05 ns margin in closure-4, and at -0.048 ns with 61 endpoints in closure-5,
+about 13 buffers to an endpoint in both. Of the ECO's buffers, the ports took 204 against 42 (``bpm_data`` into
+``u_bpm.data_q`` 93, ``cfg_rdata`` 73, ``kick_limit`` 61 in all stages), the scan links 379 against 254, registers without
+logic between 65 against 28 and the others 137 against 72. The register port's buffers rose at the tree step instead
+(31 to 70). In the scan class the layout also has more links between clock
+leaves (3,125 against 2,781) after the chains were ordered again on the new tree. Why the detailed routes of closure-5 left
+twice as many endpoints under the margin as the global routes foretold was not traced.
 
 **release-4** is ``signoff run signoff/ifb.toml --release`` at commit bc5b1d1 on closure-5's build in its clean clone (the
 commits after 06ff854 add only ``runs/signoff.csv`` from signoff-closure5 and the pictures), with an empty HOME, 52 minutes
@@ -252,6 +263,7 @@ Not done
 - The overflow of the committed settings rests on the placement draw (8, 12 and 172 gcell layers on draws 1 to 3). No
   setting was found that removes the load of the corridors beside C0 and C1; lane group 2 was not anchored by G2, and the
   allocation unit's planes were not placed otherwise.
-- Why the hold buffers rose against closure-4 was not traced.
+- The hold buffers' rise against closure-4 was traced to the ECO's fast-corner hold repair (61 endpoints under the margin
+  after detailed routing against 32), but not why routing left more of them there.
 - The power page's detailed tables, tap currents and drop maps are still closure-3's, and the clock insertion delays in the
   integration notes are still closure-3's.
