@@ -779,8 +779,7 @@ Figures
 
 The figures below come from the layout of release 1.1, closure-5 (``make signoff`` in a clean clone of commit 06ff854), and its
 whole sign-off run signoff-closure5, which ended in SIGNOFF PASS, recorded in *closure-5: the feedforward fields interleaved at
-the pins*. The clock insertion delays were measured on closure-3 (release 1.1's first layout) and not again on closure-4 or
-closure-5.
+the pins*.
 
 .. list-table::
    :header-rows: 1
@@ -792,8 +791,9 @@ closure-5.
      - 25 ``clk`` cycles at 32 lanes, one bunch every 55 cycles, 512 of 512 bunches correct
      - ``make gate-workload`` in closure-5, signoff-closure5's gatesim
    * - clock insertion delay, slow corner
-     - ``clk`` 1.87 to 3.00 ns (SRAM clock pins to registers), ``cfg_clk`` 0.59 to 0.69 ns, ``test_clk`` 2.40 to 3.60 ns
-     - ``make timing`` in closure-3
+     - ``clk`` 1.65 to 2.74 ns (SRAM clock pins to registers), ``cfg_clk`` 0.59 to 0.69 ns, ``test_clk`` 2.18 to 3.34 ns
+       (closure-3: 1.87 to 3.00, 0.59 to 0.69 and 2.40 to 3.60 ns)
+     - ``make timing`` in closure-5 (``logs/final_modes_func_slow.log``, ``logs/final_modes_shift_slow.log``)
    * - worst setup and hold slack, every mode and corner
      - +0.288 ns, +0.057 ns
      - signoff-closure5

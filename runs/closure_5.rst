@@ -265,5 +265,6 @@ Not done
   allocation unit's planes were not placed otherwise.
 - The hold buffers' rise against closure-4 was traced to the ECO's fast-corner hold repair (61 endpoints under the margin
   after detailed routing against 32), but not why routing left more of them there.
-- The power page's detailed tables, tap currents and drop maps are still closure-3's, and the clock insertion delays in the
-  integration notes are still closure-3's.
+- The power page's detailed tables, tap currents and drop maps are still closure-3's. The clock insertion delays in the
+  integration notes are closure-5's from its ``make timing`` (``clk`` 1.65 to 2.74 ns, ``test_clk`` 2.18 to 3.34 ns at the
+  slow corner).
