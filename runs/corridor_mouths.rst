@@ -74,10 +74,11 @@ register, G5's read data to lane group 5 and the feedforward fields from the seq
 The rail stacks
 ===============
 
-Each TopMetal1 strap takes a stack down to every Metal1 rail of its net. The stack's Metal5 landing under TopVia1 is 0.62 um
-tall and its Metal3 pad 0.2 um, so in the gcell column that holds a strap's stacks about three of 17 Metal5 tracks and one
-Metal3 track are taken in each gcell. In closure-5's global routes Metal3 and Metal5 run at their capacity in those columns
-through the whole height of both corridors, and one or two tracks below it in the columns between.
+Each TopMetal1 strap takes a stack down to every Metal1 rail of its net, one every 7.56 um, so about one in each gcell of
+the column under the strap. The stack's Metal5 landing under TopVia1 is 0.62 um tall and its Metal3 pad 0.2 um, which at a
+track pitch of 0.42 um and a spacing of 0.21 um take two or three of the 17 Metal5 tracks and one or two Metal3 tracks of
+the gcell. In a scratch session on closure-5's global routes, the rows read near the three overflowing places had no Metal3
+or Metal5 track left in the stack columns, and one to three left in most columns between.
 
 ``make groute-probe`` (``flow/groute_probe.tcl``) routes the global-routing database of a run again with the flow's reserves
 and rounds, after taking away all rail stacks, half of them (each rail keeps its stack at every other strap of its net,
