@@ -17,7 +17,7 @@ running north to south and TopMetal2 trunks and straps running east to west acro
 is free for chip wiring.
 
 The macros stand in three columns and six rows, flush with the core's west and east edges, with C0 and C1 in the centre band.
-Their places in die coordinates are:
+Their places in die coordinates, as in layout closure-5 (``reports/floorplan_macros.txt``), are:
 
 .. list-table::
    :header-rows: 1
@@ -43,17 +43,17 @@ Their places in die coordinates are:
      - G1
      - G2
    * - centre band
-     - 888.30 to 1135.60
+     - 903.42 to 1150.72
      -
      -
-     - C0 above C1, x 2095.20 to 2879.68
+     - C0 (1031.94 to 1150.72) above C1 (903.42 to 1022.20), x 2095.20 to 2879.68
    * - S3
-     - 495.18 to 686.52
+     - 525.42 to 716.76
      - G3
      - G4
      - G5
    * - S2
-     - 294.84 to 486.18 (C2 to 413.62)
+     - 325.08 to 516.42 (C2 393.12 to 511.90, back to back with G5)
      - G6
      - G7
      - C2

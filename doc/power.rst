@@ -15,8 +15,7 @@ north channel; the grid is unchanged). Its own checks ran ``make grid-final grid
 analysed power, typical corner: in-train workload 91.1 mW analysed, block drop 8.26 mV (VDD) and 6.65 mV (VSS); scan shift
 84.2 mW, 6.93 and 4.60 mV; worst current density 10.9% of the LEF's limit (a Metal1 rail), Metal5 10.3%, 9.3% in the vias,
 taps 3.9% (18.84 mA at most). Sign-off's power check reports 95.5 mW for the workload (signoff-closure5), and its ir check
-passes. The detailed tables, tap currents and maps below were made on closure-3 and were not drawn again for closure-4 or
-closure-5.
+passes. The detailed tables, tap currents and maps below are closure-5's and come from these two runs.
 
 Release 1.1 on closure-4
 ========================
@@ -26,8 +25,8 @@ placement density 0.65; the grid is unchanged). Its own checks ran ``make grid-f
 times the analysed power, typical corner: in-train workload 91.3 mW analysed, block drop 7.79 mV (VDD) and 6.06 mV (VSS);
 scan shift 85.0 mW, 6.79 and 5.62 mV; worst current density 10.3% of the LEF's limit (Metal5), 8.8% in the vias, taps 3.9%
 (18.81 mA at most). Sign-off's power check reports 95.6 mW for the workload (signoff-closure4), and its ir check passes. The
-detailed tables, tap currents and maps below were made on closure-3, release 1.1's first layout, and were not drawn again
-for closure-4.
+detailed tables, tap currents and maps of this page were not drawn again for closure-4 and stayed closure-3's until
+closure-5.
 
 Release 1.1 on closure-3
 ========================
@@ -73,10 +72,12 @@ the block's 12 mV share. Nothing about the grid was changed to win it back.
 Analysis of release 1.1
 =======================
 
-Every figure from here on comes from the layout closure-3 (the release layout of 1.1, built from a clean clone with ``make
-signoff``), at the typical corner (1.2 V, 25 C), with the wires extracted from the routed layout and the activity of the final
-netlist simulated gate by gate. Drop and current are judged at 1.25 times the analysed power. closure-2's figures (release 1.0)
-stand in the table above. The earlier layouts flow-6 (40 um taps) and closure-1 gave figures within 1.3 mV of closure-2's.
+Every figure from here on comes from the layout closure-5 (the release layout of 1.1, built from a clean clone of commit
+06ff854 with ``make signoff``), at the typical corner (1.2 V, 25 C), with the wires extracted from the routed layout and the
+activity of the final netlist simulated gate by gate. One net has no extracted wires (``clknet_4_1_0__001282_``, the output
+of a clock buffer that drives no pin), and every other net is annotated in full. Drop and current are judged at 1.25 times
+the analysed power. closure-2's figures (release 1.0) stand in the table above. The earlier layouts flow-6 (40 um taps) and
+closure-1 gave figures within 1.3 mV of closure-2's.
 
 Operating cases
 ===============
@@ -91,40 +92,41 @@ Two cases draw the most current:
   (40 us) after the chains are full. The launch registers of the memories' enables are in the chains, so every memory reads
   and writes at random in this case.
 
-.. list-table:: Power by group in mW, as analysed (closure-3)
+.. list-table:: Power by group in mW, as analysed (closure-5)
    :header-rows: 1
 
    * - group
      - in-train workload
      - scan shift, random fill
    * - clock network (buffers, gates and clock wires)
-     - 23.3
-     - 6.5
+     - 25.1
+     - 7.1
    * - sequential (flip-flops and latches)
-     - 35.1
-     - 23.7
+     - 35.4
+     - 24.0
    * - combinational
-     - 9.3
-     - 16.5
+     - 9.2
+     - 15.7
    * - memories (estimate)
      - 21.5
-     - 37.7 (upper estimate)
+     - 37.5 (upper estimate)
    * - total
-     - 89.3
-     - 84.4
+     - 91.1
+     - 84.2
    * - total at 1.25 times
-     - 111.6
-     - 105.5
+     - 113.9
+     - 105.3
 
 Leakage is 0.03 mW in either case and is included in the groups. The in-train workload is the peak, so every drop and
 current figure below is for it, with the scan shift given beside it where it helps. The supply current of the peak is
-74.4 mA a rail as analysed and 93.0 mA at 1.25 times (87.9 mA in scan shift).
+75.9 mA a rail as analysed and 94.9 mA at 1.25 times (87.7 mA in scan shift).
 
 Memory power
 ------------
 
 The memories' part follows from the read energy in the SRAM Liberty (typical corner, A_CLK with A_MEN and A_REN high and A_WEN
-low) and the number of reads in the window. It agrees with the analysis to 0.1 mW:
+low) and the number of reads in the window, counted from the activity of closure-5's workload (``make grid-final``). It
+agrees with the analysis to 0.1 mW:
 
 .. list-table:: Memory read power of the in-train workload (estimate)
    :header-rows: 1
@@ -170,13 +172,13 @@ In scan shift the memory model charges the functional port and the BIST port of 
 Liberty has no condition on A_BIST_EN, which selects one of them. The shift figure for the memories is therefore about twice
 what a memory can draw, and the shift total stays below the workload's.
 
-Sign-off's power check reports 93.7 mW for the same workload on closure-3 (run signoff-closure3) and reported 93.5 mW on
+Sign-off's power check reports 95.5 mW for the same workload on closure-5 (run signoff-closure5) and reported 93.5 mW on
 closure-2 (run signoff-closure2), there split into 54.2 mW sequential, 24.2 mW clock, 9.1 mW combinational and 6.0 mW for the
 memories. It counts the flip-flops' clock-pin energy twice in the states where a
 flip-flop keeps its value, and it takes a memory read at the product of the A_MEN and A_REN probabilities instead of at the
 read rate. The causes and the hand checks are recorded with the runs (Yellowtail-IFB runs, Power by group). Scaling
-closure-3's worst drop linearly, 1.25 times 93.7 mW would give about 8.8 mV, and 1.25 times 109.0 mW (sign-off's figure on
-closure-2 with the memory reads at the read rate) about 10.3 mV, so the shares below hold either way.
+closure-5's worst drop linearly, 1.25 times 95.5 mW would give about 8.7 mV, and 1.25 times 109.0 mW (sign-off's figure on
+closure-2 with the memory reads at the read rate) about 9.9 mV, so the shares below hold either way.
 
 Static drop and its share of the budget
 =======================================
@@ -189,10 +191,10 @@ The limit is 2% of 1.2 V (24 mV) a rail at 1.25 times the peak power, from your 
 
    * - part
      - share (mV)
-     - closure-3 at 1.25 times the peak, VDD and VSS (mV)
+     - closure-5 at 1.25 times the peak, VDD and VSS (mV)
    * - block, taps to cells
      - 12
-     - 8.41 and 6.71
+     - 8.26 and 6.65
    * - chip, supply to the taps, at the tap currents below
      - 12
      - your analysis
@@ -201,7 +203,7 @@ Each tap must see at most 12 mV of drop on your side at the currents of the tabl
 fed so that they stay within a few millivolts of each other. The analysis holds each tap at exactly the supply voltage, so a
 spread between the taps adds to the block's figure.
 
-.. list-table:: Block drop at 1.25 times the analysed power (closure-3)
+.. list-table:: Block drop at 1.25 times the analysed power (closure-5)
    :header-rows: 1
 
    * - rail
@@ -209,16 +211,18 @@ spread between the taps adds to the block's figure.
      - worst pin
      - scan shift (mV)
    * - VDD
-     - 8.41 (0.70%)
-     - ``clkbuf_6_15_0__010262_`` at (2397.8, 699.8)
-     - 6.04
+     - 8.26 (0.69%)
+     - ``clkbuf_8_9__f__001282_`` at (2371.9, 1167.5)
+     - 6.93
    * - VSS
-     - 6.71 (0.56%)
-     - rail pin of the filler ``FILLER_288_5968`` at (2885.8, 1111.3)
-     - 4.56
+     - 6.65 (0.55%)
+     - rail pin of the filler ``FILLER_187_0`` at (22.1, 733.3)
+     - 4.60
 
-The worst VDD pin is the same clock buffer in both cases. The worst VSS pins are rail pins of filler cells, which share the
-Metal1 rails with the logic: east of C0 in the workload, and at (2453.3, 861.8) in scan shift.
+The worst VDD pin is a clock buffer just north of C0 in the workload, and in scan shift the rail pin of a filler cell on the
+core's east edge just south of G2, at (3007.7, 1319.2). The worst VSS pins are rail pins of filler cells, which share the
+Metal1 rails with the logic: on the core's west edge just north of G3 in the workload, and just south of C1, at
+(2594.9, 892.1), in scan shift.
 
 Drop maps
 ---------
@@ -229,16 +233,16 @@ and the empty parts of the channels) and the black marks on the edges are the ra
 
 .. figure:: power_drop_vdd.png
 
-   VDD drop, in-train workload, closure-3.
+   VDD drop, in-train workload, closure-5.
 
 .. figure:: power_drop_vss.png
 
-   VSS drop, in-train workload, closure-3.
+   VSS drop, in-train workload, closure-5.
 
 Tap currents
 ============
 
-.. list-table:: Current of each tap at 1.25 times the in-train workload (closure-3)
+.. list-table:: Current of each tap at 1.25 times the in-train workload (closure-5)
    :header-rows: 1
 
    * - rail
@@ -249,72 +253,72 @@ Tap currents
    * - VDD
      - south
      - 717.5 to 747.5
-     - 14.22
+     - 14.39
      - 3.0%
    * - VDD
      - south
      - 1475.0 to 1505.0
-     - 18.50
+     - 18.84
      - 3.9%
    * - VDD
      - south
      - 2232.5 to 2262.5
-     - 16.05
-     - 3.3%
+     - 16.43
+     - 3.4%
    * - VDD
      - north
      - 717.5 to 747.5
-     - 13.10
-     - 2.7%
+     - 13.35
+     - 2.8%
    * - VDD
      - north
      - 1475.0 to 1505.0
-     - 17.07
+     - 17.45
      - 3.6%
    * - VDD
      - north
      - 2232.5 to 2262.5
-     - 14.04
-     - 2.9%
+     - 14.48
+     - 3.0%
    * - VSS
      - south
      - 767.5 to 797.5
-     - 17.04
-     - 3.5%
+     - 17.23
+     - 3.6%
    * - VSS
      - south
      - 1525.0 to 1555.0
-     - 15.62
+     - 15.91
      - 3.3%
    * - VSS
      - south
      - 2282.5 to 2312.5
-     - 15.05
-     - 3.1%
+     - 15.38
+     - 3.2%
    * - VSS
      - north
      - 767.5 to 797.5
-     - 16.12
+     - 16.51
      - 3.4%
    * - VSS
      - north
      - 1525.0 to 1555.0
-     - 14.76
+     - 15.10
      - 3.1%
    * - VSS
      - north
      - 2282.5 to 2312.5
-     - 14.39
-     - 3.0%
+     - 14.81
+     - 3.1%
 
-The six taps of a rail carry 93.0 mA together. In scan shift no tap carries more than 17.0 mA. Each tap is 30 um of TopMetal2,
-since wider TopMetal2 needs slits.
+The six taps of a rail carry 94.9 mA together. In scan shift no tap carries more than 16.9 mA. Each tap is 30 um of
+TopMetal2, since wider TopMetal2 needs slits.
 
 Current density
 ===============
 
 The limit is 70% of the DC current limits of the technology LEF. The table gives the worst wire piece, via or tap connection
-of each layer and class at 1.25 times the workload (closure-3); a via's use is a cut's current over the limit of one cut.
+of each layer and class at 1.25 times the workload (closure-5); a via's use is a cut's current over the limit of one cut.
 
 .. list-table:: Worst current density by layer and class
    :header-rows: 1
@@ -328,51 +332,51 @@ of each layer and class at 1.25 times the workload (closure-3); a via's use is a
    * - Metal1
      - rail
      - 1 mA/um
-     - 8.7%
-     - 3.4%
-     - VSS, 0.038 mA in 0.44 um near (2390, 1754)
+     - 10.9%
+     - 3.5%
+     - VDD, 0.048 mA in 0.44 um near (2210, 1168)
    * - Via1, Via2, Via3, Via4
      - rail stack, 2 cuts
      - 0.4 mA a cut
-     - 10.9%
-     - 5.7%
-     - VDD stack at (2570.2, 1750.1)
+     - 9.3%
+     - 5.8%
+     - VDD stack at (1730.2, 1765.3)
    * - Metal4
      - memory supply pin (estimate)
      - 2 mA/um
-     - 4.0%
-     - 3.7%
-     - VDD, 0.224 mA in 2.81 um at (1502.1, 85.6)
+     - 4.1%
+     - 3.6%
+     - VDD, 0.228 mA in 2.81 um at (1502.1, 85.6)
    * - Metal5
      - strap (estimate over the memories)
      - 2 mA/um
-     - 10.0%
+     - 10.3%
      - 10.2%
-     - VDD, 0.603 mA in 3.00 um at (1494.4, 1988.8)
+     - VDD, 0.615 mA in 3.00 um at (1494.4, 1988.8)
    * - TopVia1
      - rail stack, 2 cuts
      - 1.4 mA a cut
-     - 3.1%
+     - 2.7%
      - 2.2%
-     - VDD at (2570.2, 1750.1)
+     - VDD at (1730.2, 1765.3)
    * - TopMetal1
      - strap
      - 15 mA/um
-     - 4.8%
+     - 4.9%
      - 4.7%
-     - VDD, 7.24 mA in 10 um at (2210.2, 45.5)
+     - VDD, 7.40 mA in 10 um at (2210.2, 45.5)
    * - TopVia2
      - trunk to strap, 50 cuts
      - 10 mA a cut
-     - 1.7%
+     - 1.8%
      - 1.6%
      - VDD at (1490.2, 37.7)
    * - TopMetal2
      - trunk
      - 16 mA/um
-     - 5.0%
+     - 5.1%
      - 4.8%
-     - VDD, 16.05 mA in 20 um at (2212.1, 37.7)
+     - VDD, 16.44 mA in 20 um at (2212.1, 37.7)
    * - TopMetal2
      - tap connection
      - 16 mA/um
@@ -395,7 +399,7 @@ The analysis is static. It gives no dynamic drop, and the block has no decouplin
 How the figures were made
 =========================
 
-The figures come from these runs on closure-3 (``6_final.def`` and its extraction ``6_final.spef``), 4 threads, which
+The figures come from these runs on closure-5 (``6_final.def`` and its extraction ``6_final.spef``), 4 threads, which
 ``make signoff`` runs as ``make grid-final grid-shift``:
 
 .. list-table::

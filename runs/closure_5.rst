@@ -265,6 +265,7 @@ Not done
   allocation unit's planes were not placed otherwise.
 - The hold buffers' rise against closure-4 was traced to the ECO's fast-corner hold repair (61 endpoints under the margin
   after detailed routing against 32), but not why routing left more of them there.
-- The power page's detailed tables, tap currents and drop maps are still closure-3's. The clock insertion delays in the
-  integration notes are closure-5's from its ``make timing`` (``clk`` 1.65 to 2.74 ns, ``test_clk`` 2.18 to 3.34 ns at the
-  slow corner).
+- The power page's detailed tables, tap currents and drop maps were closure-3's until they were brought to closure-5's
+  ``make grid-final grid-shift`` after this run, and the integration notes' clock insertion delays to its ``make timing``
+  (``clk`` 1.65 to 2.74 ns, ``test_clk`` 2.18 to 3.34 ns at the slow corner). The integration notes' table of the macros'
+  places was older than the back-to-back C2 and is now closure-5's.
