@@ -140,7 +140,7 @@ passes on the RTL (sign-off run bench-final).
      - The corridors between the C0/C1 island and the rows of G2 and G5 (184 and 187 um) are the only ways between the east
        end of the band and the rest of the block, and the allocation unit's plane 0 reads C0 and C1, whose pins face
        opposite corridors. The global routes overflow at the corridors' west mouths: 8 gcell layers in closure-5, and 2 to
-       193 over the placement draws of every setting tried.
+       193 over the placement draws of the router, placer, read-back and grid settings tried.
      - moderate
      - None in release 1.1, which keeps the outline, the island's place and the grid. Removing it needs a new place for the
        island or for the allocation unit (the plan's fallback, the east column gap).

@@ -730,3 +730,31 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 5, 4 and 1 of them in or beside a rail-stack column
      -
      - corridor_mouths.rst
+   * - i0a, i0b, i0c
+     - global routing, ``ISLAND_EAST=0`` (C0 and C1 flush with the east edge), draws 1 to 3
+     - -3.134, -2.626, +0.048 (global route)
+     -
+     - -0.004, +0.121, +0.042
+     - 744 / 895, 185 / 192, 7 / 29 (all layers 1,948, 466, 50)
+     -
+     -
+     - corridor_mouths.rst
+   * - a1, a2
+     - global routing, the allocation unit's registers held in the east column gap by a placement region (working copy),
+       draws 1 and 2
+     - -1.494, -1.073 (global route)
+     -
+     - -0.463, -0.343
+     - 5,202 / 9,439, 5,599 / 9,401 (all layers 32,144, 30,525); did not converge
+     - the unit's logic, unnamed in the flat netlist, stayed outside the region
+     -
+     - corridor_mouths.rst
+   * - ci-15
+     - .ci/run on a clean clone of 640a610, empty HOME
+     - 16 of 16 steps in 1109 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-5's
+     -
+     - corridor_mouths.rst

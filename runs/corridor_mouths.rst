@@ -154,6 +154,14 @@ or grid ran from working copies whose changes were not committed.
 On closure-5's database, the router alone with 300 rounds instead of 100, or at a higher effort, left the same count in a
 scratch session.
 
+Two changes to the floorplan's east end followed. With C0 and C1 flush with the east edge (``ISLAND_EAST=0``, runs i0a to
+i0c, draws 1 to 3) the corridors end where G2 and G5 do and lose the 130 um gap that joins them at the east edge: 1,948, 466
+and 50 overflowing gcell layers (114 / 80 / 744 / 115 / 895 on draw 1), with setup at -3.134, -2.626 and +0.048 ns. With the
+allocation unit's 2,371 registers held in the east column gap (x 1912 to 2220 um) by a placement region (a1 and a2, working
+copy), global routing did not converge (over 30,000 gcell layers): the flat netlist names only registers, so the unit's
+logic stayed outside the region and its nets spanned the die. That was no fair test of the plan's fallback, which moves the
+whole unit.
+
 What the runs show
 ==================
 
@@ -167,6 +175,10 @@ overflow, but with half of them the third draw jammed as before.
 
 The overflow thus follows from the floorplan around the island: its two corridors carry the east end's traffic at close to
 their capacity, and plane 0 of the allocation unit reads memories whose pins face both of them. With the outline, the
-island's place and the grid of the plan and the 1.0 reserves held, no run reached zero. What is left to try lies outside
-those: the island's place or size in the band, the allocation unit's place (the plan's own fallback, the east column gap),
-or the grid's stacks. Release 1.1 stays closure-5, and none of these settings was taken into the flow.
+island's place and the grid of the plan and the 1.0 reserves held, no run reached zero, and the island flush with the east
+edge was far worse. What is left to try lies outside those: the island's place or size in the band, the whole allocation
+unit's place (the plan's own fallback, the east column gap, which needs its logic kept together by name or by
+connectivity), or the grid's stacks. Release 1.1 stays closure-5, and none of these settings was taken into the flow.
+
+**ci-15** is ``.ci/run`` on a clean clone of commit 640a610 (the flow of closure-5 with the probe and these records) with an
+empty HOME: 16 of 16 steps passed in 1109 s, and its final DEF is byte for byte closure-5's.
