@@ -749,6 +749,15 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - the unit's logic, unnamed in the flat netlist, stayed outside the region
      -
      - corridor_mouths.rst
+   * - m1, m2, m3
+     - global routing, a reserve of 0.35 over both mouths in the placer's own routes alone (working copy), draws 1 to 3
+     - +0.555, +0.503, +0.388 (global route)
+     - 0.000
+     - +0.096, +0.015, +0.136
+     - 1 / 5, 14 / 29, 51 / 71 (all layers 6, 49, 139)
+     -
+     -
+     - corridor_mouths.rst
    * - ci-15
      - .ci/run on a clean clone of 640a610, empty HOME
      - 16 of 16 steps in 1109 s

@@ -162,6 +162,11 @@ copy), global routing did not converge (over 30,000 gcell layers): the flat netl
 logic stayed outside the region and its nets spanned the die. That was no fair test of the plan's fallback, which moves the
 whole unit.
 
+Last, the placer's own routes were given a reserve of 0.35 on Metal2 to Metal5 over both mouths (x 2040 to 2330 um, y 700
+to 920 and 1140 to 1340 um; runs m1 to m3, working copy), so that its swelling of crowded cells would clear them, while
+global routing kept the 1.0 reserves. Draws 1 to 3 overflowed in 6, 49 and 139 gcell layers (0 / 0 / 1 / 0 / 5 on draw 1),
+most of it still at the mouths.
+
 What the runs show
 ==================
 
