@@ -47,6 +47,9 @@ foreach box $stacks {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   dict set stack_columns [expr {[lsearch -sorted -integer -bisect $grid_x $x]}] 1
 }
+if {[llength $stacks] == 0} {
+  error "PROBE: no rail stacks found under the 10 um TopMetal1 straps"
+}
 puts "PROBE: [llength $stacks] stack shapes in [dict size $stack_columns] gcell columns"
 
 # Take away all stacks, or those of every other strap of a net, alternating from rail to rail
