@@ -758,6 +758,16 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      - corridor_mouths.rst
+   * - so-pend, so-pend2
+     - ``signoff run --only lock`` at 2c3e0c2 and ``--only goals,slack,electrical`` on closure-5's build, each with the
+       pending rows ``groute-overflow`` and ``utilization``
+     - +0.288 (sign-off, so-pend2)
+     -
+     - +0.057 (sign-off, so-pend2)
+     -
+     - lock 3 of 3; slack and electrical pass; goals fail for want of the figures of checks left out
+     -
+     - corridor_mouths.rst
    * - ci-15
      - .ci/run on a clean clone of 640a610, empty HOME
      - 16 of 16 steps in 1109 s

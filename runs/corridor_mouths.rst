@@ -185,5 +185,11 @@ edge was far worse. What is left to try lies outside those: the island's place o
 unit's place (the plan's own fallback, the east column gap, which needs its logic kept together by name or by
 connectivity), or the grid's stacks. Release 1.1 stays closure-5, and none of these settings was taken into the flow.
 
+The two misses of release 1.1 stand in ``signoff/pending`` as the project's own rows, under keys without a colon
+(``groute-overflow``, 8 gcell layers; ``utilization``, 62.03%). Run so-pend (``signoff run signoff/ifb.toml --only lock``
+at commit 2c3e0c2 with the rows) passed the lock check, 3 of 3 items. Run so-pend2 (``--only goals,slack,electrical`` in
+closure-5's clean clone with the same rows) passed slack and electrical and failed goals only because the checks that
+measure its figures were left out of that run ("this run measured no figure macro_area_um2").
+
 **ci-15** is ``.ci/run`` on a clean clone of commit 640a610 (the flow of closure-5 with the probe and these records) with an
 empty HOME: 16 of 16 steps passed in 1109 s, and its final DEF is byte for byte closure-5's.
