@@ -1,9 +1,20 @@
 Runs
 ####
 
-Each row is one run of the flow or of sign-off that decided something. Timing is at the slow corner with 5% derates, ideal clocks
-and the flow's constraints (all three clocks, test controls free), up to global routing; from detailed routing on it is on the
-kit's extraction. Overflow counts the global router's overflowing gcell layers (centre band, column gaps, channels).
+Each row is one run of the flow or of sign-off that decided something. Timing is at the slow corner with 5% derates, ideal
+clocks and the flow's constraints (all three clocks, test controls free), up to global routing; from detailed routing on it
+is on the kit's extraction. Overflow counts the global router's overflowing gcell layers (centre band, column gaps,
+channels).
+
+DRC is the count of design-rule violations. For a run that includes sign-off's drc check it is that check's count, and the
+row says whether the kit's extra rules were run where the record states it. The router's own count after detailed routing
+follows it where the record gives one. For a run without that check, DRC is the router's count after detailed routing or the
+ECO's routing, marked router. Cell area is the standard-cell area of the placed or final layout without the macros, as
+sign-off (``cell_area_um2`` in ``signoff.csv``) and the floorplan check give it, unless the row says otherwise. A run whose
+record gives no such figure reads "not measured".
+
+*Releases 1.0 and 1.1: layouts and trials* (``releases.rst``) sums up the layouts of each release, their figures and what is
+left open.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +27,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - overflow
      - cells (synth / placed)
      - utilization
+     - DRC
+     - cell area
      - record
    * - synth-1
      - synthesis
@@ -25,6 +38,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - 107,534
      -
+     - not measured
+     - not measured
      - synth_first.rst
    * - place-1
      - placement
@@ -34,6 +49,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 4060 / 370 / 3717
      - 108,000 / 124,164
      - 66.5%
+     - not measured
+     - not measured
      - place_timing.rst
    * - place-2
      - placement
@@ -43,6 +60,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 1491 / 267 / 3196
      - 104,280 / 118,060
      - 62.8%
+     - not measured
+     - not measured
      - place_timing.rst
    * - place-3 to place-6
      - placement
@@ -52,6 +71,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - 114,596 to 115,482 placed
      - 57.7 to 58.2%
+     - not measured
+     - not measured
      - place_timing.rst
    * - place-7
      - placement
@@ -61,6 +82,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 551 / 23 / 1523
      - 114,518 placed
      - 58.1%
+     - not measured
+     - not measured
      - place_timing.rst
    * - place-8
      - placement
@@ -70,6 +93,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 93 / 49 / 356
      - 101,766 / 115,697
      - 59.1%
+     - not measured
+     - 1.855 mm2
      - place_timing.rst, place_regions.rst
    * - early-1
      - sign-off ``--early`` on place-8
@@ -79,6 +104,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - signoff_function.rst
    * - early-2
      - sign-off ``--early`` on place-8, capture mode added
@@ -88,6 +115,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - signoff_function.rst
    * - mutants-1, mutants-2
      - sign-off mutants
@@ -97,6 +126,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - signoff_function.rst
    * - bench-final
      - sign-off lock, design and bench on the RTL
@@ -106,6 +137,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - signoff_function.rst
    * - cts-1
      - clock tree and repair on place-8
@@ -115,6 +148,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - 4,665,268 um2 with the macros
      - cts_groute_trial.rst
    * - groute-1
      - global routing on cts-1
@@ -124,6 +159,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 204 / 47 / 383
      -
      -
+     - not measured
+     - not measured
      - cts_groute_trial.rst
    * - flow-1
      - scan, clock tree, global and detailed routing, final views
@@ -133,6 +170,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - first_pass.rst
    * - signoff-timing1
      - sign-off timing groups on flow-1
@@ -142,6 +181,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - first_pass.rst
    * - flow-5
      - whole flow, ports buffered, ECO on nominal extraction
@@ -149,8 +190,10 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0.000
      - +0.100
      - 31 / 20 / 109
-     - 101,766 / 0 router violations
+     - 101,766
      - 61.94%
+     - 0 (router)
+     - not measured
      - first_pass.rst
    * - signoff-full2
      - whole sign-off on flow-4
@@ -160,6 +203,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - first_pass.rst
    * - flow-6
      - ECO on corner-scaled extraction
@@ -167,8 +212,10 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0.000
      - +0.100
      - as flow-5
-     - 0 router violations
+     -
      - 61.97%
+     - 0 (router)
+     - 1,949,337 um2
      - first_pass.rst
    * - signoff-full3
      - whole sign-off on flow-6
@@ -178,6 +225,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - 12 (sign-off, Slt.c.TM2 on the tap pins)
+     - not measured
      - first_pass.rst
    * - so-cross
      - sign-off crossings on flow-5, with the new crossing entries
@@ -187,6 +236,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - first_pass.rst (Sign-off)
    * - power-1
      - power by group and grid on flow-6, layout tool against openroad and sign-off, same inputs
@@ -196,6 +247,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - power_by_group.rst
    * - ci-1, ci-2
      - .ci/run on clean clones of commits 2313672 and ab3362f, empty HOME
@@ -205,6 +258,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - README.rst
    * - mutants-3, mutants-4
      - sign-off bench, coverage and mutants with the fault and held-start runs
@@ -214,6 +269,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - signoff_function.rst
    * - gate-workload-1, gate-workload-2
      - workload run on the flow-6 final netlist, before and after the fault plants
@@ -223,6 +280,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - gate_workload.rst
    * - eco-m050
      - ECO on flow-6's routed database with a 0.05 ns hold margin, 2,474 hold buffers instead of 5,067
@@ -230,8 +289,10 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0.000
      - +0.050
      -
-     - 0 router violations
      -
+     -
+     - 0 (router)
+     - 1,929,892 um2
      - hold_buffers.rst
    * - signoff-m050
      - sign-off slack on eco-m050
@@ -241,6 +302,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - hold_buffers.rst
    * - ci-3 to ci-5
      - .ci/run with steps side by side, flow on 8 threads, on main at 778df01, a4ab06e and ec7ef6d
@@ -251,6 +314,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - 0 (router) in ci-4 and ci-5; ci-3 not measured
+     - not measured
      - ci_parallel.rst
    * - flow-7 to flow-14
      - flow runs while closing: port buffers, 30 um taps, pin table, scan_en timed, chain end crossing, clock ports free,
@@ -259,8 +324,10 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0.000
      - +0.051
      - 714 / 729 (Metal3 / Metal5)
-     - 0 router violations
+     -
      - 61.6%
+     - 0 (router), flow-14
+     - not measured
      - closure.rst
    * - closure-1, signoff-closure1
      - clean clone of 1725159, ``make gds``; whole sign-off with ``--record`` and make signoff's own checks beside it
@@ -268,8 +335,10 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0.000
      - +0.091 (sign-off)
      - 714 / 729
-     - 0; SIGNOFF FAIL, electrical on one pin (325.8 fF)
+     - SIGNOFF FAIL, electrical on one pin (325.8 fF)
      - 61.64%
+     - 0 (sign-off, extra rules); router 0
+     - 1,932,800 um2
      - closure.rst
    * - ci-6
      - .ci/run on a clean clone of 2bca260, empty HOME
@@ -279,6 +348,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - closure.rst
    * - flow-15, t15
      - ECO repairs the limits again with a 15% margin; sign-off electrical and slack on it (taken back)
@@ -286,8 +357,10 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0.000
      - +0.051
      -
-     - 0 router violations; electrical: 2 pins over (358.8, 333.4 fF)
+     - electrical: 2 pins over (358.8, 333.4 fF)
      -
+     - 0 (router)
+     - not measured
      - closure.rst
    * - flow-17, t17
      - ECO limit repair without sg13g2_buf_1; sign-off electrical and slack on it
@@ -295,8 +368,10 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0.000
      - +0.051
      -
-     - 0 router violations; electrical passes every item
+     - electrical passes every item
      -
+     - 0 (router)
+     - not measured
      - closure.rst
    * - closure-2, signoff-closure2
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 8840db8, empty HOME: flow, own checks, whole sign-off
@@ -304,8 +379,10 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 0.000
      - +0.091 (sign-off)
      - 714 / 729
-     - 0; SIGNOFF PASS, 29 checks; own checks pass
+     - SIGNOFF PASS, 29 checks; own checks pass
      - 61.64%
+     - 0 (sign-off, extra rules); router 0
+     - 1,932,757 um2
      - closure.rst
    * - release-1
      - ``signoff run signoff/ifb.toml --release`` at cf764a7 on the build of closure-2
@@ -315,6 +392,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - SIGNOFF PASS, 30 checks, release bars, record within 2%
      - 61.64%
+     - 0 (sign-off without the extra rules)
+     - not measured
      - closure.rst
    * - ci-7
      - .ci/run on a clean clone of 6e0e8dc, empty HOME
@@ -324,6 +403,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - closure.rst
    * - base-1
      - ``make gds`` at 727b1f5 on the replaced machine, 8 threads: the flow of 1.0 again
@@ -333,6 +414,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 714 / 729
      - hold buffers 2,643 by class as closure-2
      -
+     - not measured
+     - not measured
      - release_1_1.rst
    * - expA to expM
      - flow to global routing with read-out anchors, chain reorder, port clock tree, gate balance, channel 80 to 140 um,
@@ -343,6 +426,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 30 / 58 (expD) to 258 / 276 (expA)
      -
      -
+     - not measured
+     - not measured
      - release_1_1.rst
    * - so-func
      - ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL with the read-back in two stages
@@ -352,6 +437,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - PASS; mutants 27 of 30 and 18 of 20 with the extra bench
      -
+     - not measured
+     - not measured
      - release_1_1.rst
    * - expN, expQ, expS, expT, expU
      - the release flow's candidates: density 0.72 and 0.68, a full global route after its repair, 100 um, global routing
@@ -362,6 +449,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 18 / 29 (expN, 5 threads) to 80 / 128
      -
      -
+     - not measured
+     - not measured
      - release_1_1.rst
    * - flow-18
      - ``make gds`` at e81ff44 in the working build, 8 threads; sign-off's slack and electrical on it
@@ -371,6 +460,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 75 / 107
      - final DEF byte for byte closure-3's; slack 72 of 72, electrical 37 of 37
      - 59.62% (placed)
+     - not measured
+     - not measured
      - release_1_1.rst
    * - closure-3a
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of e81ff44, empty HOME; stopped
@@ -381,6 +472,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - sign-off's clocks check failed: 16 clock pins at 304 ps (limit 150 ps); own checks stopped at the equivalence check's
        broken case (no answer in 21 minutes)
      -
+     - not measured
+     - not measured
      - release_1_1.rst
    * - flow-19
      - ``make gds`` at dc62220 in the working build, 7 threads
@@ -390,6 +483,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 82 / 135
      - final DEF byte for byte closure-3's; hold buffers 1,609
      - 59.62% (placed)
+     - not measured
+     - not measured
      - release_1_1.rst
    * - lanes16-1
      - ``make bench-lanes16`` at dc62220
@@ -399,6 +494,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - release_1_1.rst
    * - ci-9
      - .ci/run on a clean clone of bf2cad6, empty HOME
@@ -408,6 +505,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - release_1_1.rst
    * - closure-3, signoff-closure3
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of dc62220, empty HOME; own checks finished after bf2cad6
@@ -417,6 +516,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 82 / 135
      - SIGNOFF PASS, 29 checks; own checks pass; hold buffers 1,609
      - 62.03%
+     - 0 (sign-off, extra rules); router 0
+     - 1,945,051 um2
      - release_1_1.rst
    * - release-2
      - ``signoff run signoff/ifb.toml --release`` at b156008 on the build of closure-3
@@ -426,6 +527,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - SIGNOFF PASS, 30 checks, release bars, record within 2%
      - 62.03%
+     - 0 (sign-off without the extra rules)
+     - not measured
      - release_1_1.rst
    * - expV to expL3
      - global routing: trials on the overflow after release 1.1 (settings off in the release flow)
@@ -435,6 +538,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - Metal3 / Metal5: 4 / 10 (expF1) to 143 / 235 (expZ1)
      -
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - expD1
      - global routing, placement density 0.65 alone, 8 threads
@@ -444,6 +549,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 21 / 29
      -
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - expF1
      - GDS: density 0.65, 110 um south channel, placer with the layer reserves, 100 router rounds (groute on 4 threads)
@@ -453,6 +560,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 4 / 10
      - hold buffers 2,184
      - 62.36%
+     - not measured
+     - 1,955,368 um2
      - overflow_after_1_1.rst
    * - expF1s, so-F1s
      - expF1 with ``ECO_SPLIT=1``; ``signoff run --only slack,electrical``
@@ -462,6 +571,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 4 / 10
      - slack 72 of 72, electrical 37 of 37; hold buffers 1,638
      - 62.23%
+     - not measured
+     - 1,951,191 um2
      - overflow_after_1_1.rst
    * - ver-1
      - expF1's settings to global routing from a clean clone of 62a5c58, 4 threads
@@ -471,6 +582,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 4 / 10
      - the same figures as expF1
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - ci-10
      - .ci/run on a clean clone of 62a5c58, empty HOME
@@ -480,6 +593,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - final DEF byte for byte closure-3's
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - ivar-1, so-ivar, so-ivar2
      - expI1's settings with ``ECO_SPLIT=1`` to GDS from a clean clone of 576f6cd, 4 threads; ``signoff run --only`` slack,
@@ -490,6 +605,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 20 / 42
      - slack, electrical, placement, macros pass; hold buffers 1,171
      - 61.92%
+     - not measured
+     - 1,941,655 um2
      - overflow_after_1_1.rst
    * - so-early-ivar
      - ``signoff run --early`` on ivar-1's ``3_scan.def``, as CI runs it
@@ -499,6 +616,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      -
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - closure-4, signoff-closure4
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 1cbcfad, empty HOME; final DEF byte for byte ivar-1's
@@ -508,6 +627,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 20 / 42
      - SIGNOFF PASS, 29 checks; own checks pass; hold buffers 1,171
      - 61.92%
+     - 0 (sign-off, extra rules); router 0
+     - 1,941,655 um2
      - overflow_after_1_1.rst
    * - ci-12
      - .ci/run on a clean clone of 736a8a9, empty HOME
@@ -517,6 +638,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - final DEF byte for byte closure-4's
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - release-3
      - ``signoff run signoff/ifb.toml --release`` at 5b927a6 on the build of closure-4 (48 minutes)
@@ -526,6 +649,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - SIGNOFF PASS, 30 checks, release bars, record 24 of 24
      - 61.92%
+     - 0 (sign-off)
+     - not measured
      - overflow_after_1_1.rst
    * - expX2, expX4
      - global routing, closure-4's flow with ``ISLAND_EAST=170`` (C0 and C1 170 um from the east edge), placement draws 1
@@ -536,6 +661,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 8 / 21, 17 / 38 (all layers 39, 63)
      -
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - expX3
      - as expX2 with ``ISLAND_EAST=210``
@@ -545,6 +672,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 23 / 45 (all layers 90)
      -
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - expX5
      - as expX2 with ``NORTH_CHANNEL=120``
@@ -554,6 +683,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 15 / 20 (all layers 47)
      -
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - ci-13
      - .ci/run on a clean clone of e0750ea, empty HOME
@@ -563,6 +694,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - final DEF byte for byte closure-4's
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - expX1, expY1
      - global routing in a working copy whose changes were not committed: C0 and C1 with their pins facing across a 110 um
@@ -573,6 +706,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 126 / 189, 24 / 39 (all layers 447, 71)
      - expY1: bench runs bist and bist_held fail (bit order read back through the register port); both dropped
      -
+     - not measured
+     - not measured
      - overflow_after_1_1.rst
    * - expIA, expIA2, expIA3
      - global routing, the feedforward wrappers interleaving the fields at the pins (RTL of 65b78df), north channel 110 um,
@@ -583,6 +718,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 7 / 20, 25 / 37, 59 / 83 (all layers 29, 68, 183)
      -
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - expIB
      - as expIA with the gain memories interleaved too (working copy, not committed)
@@ -592,6 +729,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 29 / 43 (all layers 78)
      -
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - expIC
      - as expIA with ``ISLAND_EAST=170``
@@ -601,6 +740,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 13 / 23 (all layers 36)
      -
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - expIN80, c5-groute
      - as expIA with ``NORTH_CHANNEL=80``, 4 threads; the same from a clone of 65b78df, 8 threads
@@ -610,6 +751,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 4 / 3 (all layers 8), both
      -
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - c5s2, c5s3
      - as c5-groute, placement draws 2 and 3, 3 threads
@@ -619,6 +762,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 3 / 6, 55 / 89 (all layers 12, 172)
      -
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - expN80s1 to expN80s3
      - working copy (not committed) whose wrapper output register held the word's order, north channel 80 um, draws 1 to 3
@@ -628,6 +773,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 32 / 44, 8 / 11, 24 / 36 (all layers 94, 26, 65)
      -
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - so-c5-func
      - ``signoff run --only design,bench,coverage,mutants`` on the RTL of 65b78df
@@ -637,6 +784,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - mutants 27 of 30 and 18 of 20; coverage 99.2% lines, 98.5% branches
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - closure-5a
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 65b78df, empty HOME; stopped after sign-off's crossings
@@ -647,6 +796,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 4 / 3
      - crossings 10 of 13 (chain 4 ends on ``held_wdata[19]``, unlisted); every other check that ended passed
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - closure-5, signoff-closure5
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 06ff854, empty HOME, 8 threads
@@ -656,6 +807,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 4 / 3 (all layers 8)
      - SIGNOFF PASS, 29 checks; own checks pass; hold buffers 1,507
      - 62.03%
+     - 0 (sign-off, extra rules); router 0
+     - 1,944,850 um2
      - closure_5.rst
    * - release-4
      - ``signoff run signoff/ifb.toml --release`` at bc5b1d1 on the build of closure-5 (52 minutes)
@@ -665,6 +818,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - SIGNOFF PASS, 30 checks, release bars, record 24 of 24
      - 62.03%
+     - 0 (sign-off without the extra rules)
+     - not measured
      - closure_5.rst
    * - ci-14
      - .ci/run on a clean clone of d1efc2e, empty HOME
@@ -674,6 +829,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - final DEF byte for byte closure-5's
      -
+     - not measured
+     - not measured
      - closure_5.rst
    * - gc-c1, gc-c2
      - global routing, the router's nets weighted without timing (working copy, not committed), draws 1 and 2
@@ -683,6 +840,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 2 / 5, 7 / 2 (all layers 9, 10)
      -
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - t1, t2, t3
      - global routing; placer's own reserves 0.25 on Metal3 and Metal5 (t1), ``GPL_RC_METRIC=0.95`` and ``0.9`` (t2, t3)
@@ -692,6 +851,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 6 / 7, 7 / 2, 3 / 7 (all layers 16, 11, 13)
      -
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - u1, u2
      - global routing; ``GPL_TIMING_DRIVEN=0`` (u1); swollen cells' density capped at 0.85 (u2, working copy)
@@ -701,6 +862,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 65 / 72, 4 / 3 (all layers 154, 8)
      -
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - r1, r2, r3, v1
      - global routing, table read-back in seven groups (RTL working copy, not committed), draws 1 to 3; v1 as r1 without
@@ -711,6 +874,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 20 / 28, 1 / 0, 6 / 16, 56 / 80 (all layers 51, 4, 22, 152)
      - bench's 11 runs pass in the simulator on the working copy
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - h1, h2, h3
      - global routing, the grid with half the rail stacks (working copy, not committed), draws 1 to 3
@@ -720,6 +885,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 3 / 1, 1 / 0, 62 / 104 (all layers 7, 2, 193)
      -
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - probe-c5
      - ``make groute-probe`` on closure-5's global routes, rail stacks kept, halved and taken away, 1 thread
@@ -729,6 +896,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 1 / 4, 3 / 0, 2 / 0 (all layers 6, 5, 2)
      - 5, 4 and 1 of them in or beside a rail-stack column
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - i0a, i0b, i0c
      - global routing, ``ISLAND_EAST=0`` (C0 and C1 flush with the east edge), draws 1 to 3
@@ -738,6 +907,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 744 / 895, 185 / 192, 7 / 29 (all layers 1,948, 466, 50)
      -
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - a1, a2
      - global routing, the allocation unit's registers held in the east column gap by a placement region (working copy),
@@ -748,6 +919,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 5,202 / 9,439, 5,599 / 9,401 (all layers 32,144, 30,525); did not converge
      - the unit's logic, unnamed in the flat netlist, stayed outside the region
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - m1, m2, m3
      - global routing, a reserve of 0.35 over both mouths in the placer's own routes alone (working copy), draws 1 to 3
@@ -757,6 +930,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      - 1 / 5, 14 / 29, 51 / 71 (all layers 6, 49, 139)
      -
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - so-pend, so-pend2
      - ``signoff run --only lock`` at 2c3e0c2 and ``--only goals,slack,electrical`` on closure-5's build, each with the
@@ -767,6 +942,8 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - lock 3 of 3; slack and electrical pass; goals fail for want of the figures of checks left out
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
    * - ci-15
      - .ci/run on a clean clone of 640a610, empty HOME
@@ -776,4 +953,6 @@ kit's extraction. Overflow counts the global router's overflowing gcell layers (
      -
      - final DEF byte for byte closure-5's
      -
+     - not measured
+     - not measured
      - corridor_mouths.rst
