@@ -25,11 +25,23 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ADDITIONAL_SLOW_LIBS := $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# Cells that must not appear: clock gates other than the instantiated ones, latches, three-state
-# drivers, delay and fill cells, and pad cells
+# Cells that synthesis and the repairs must not use, each for its reason:
+#   sg13g2_dfrbp_2                 no reason was written when it was first left out; sg13g2_dfrbp_1 and the dfrbpq cells
+#                                  serve, and freeing it would change the synthesized netlist that this release keeps
+#   sg13g2_lgcp_1                  clock gates without a test enable; the RTL instantiates sg13g2_slgcp_1, which scan needs
+#   sg13g2_sighold                 a bus keeper, no logic function
+#   sg13g2_antennanp               an antenna diode, placed by the router's antenna repair only
+#   sg13g2_dlh*, sg13g2_dll*       latches: the design has none; the scan lockup latches are placed by the stitch script
+#   sg13g2_dlygate*                delay cells, for hold repair alone (HOLD_CELLS below); as logic or setup buffers they are slow
+#   sg13g2_ebufn_*, sg13g2_einvn_* three-state drivers: the design has no bus
+#   sg13g2_fill_*, sg13g2_decap_*  fill, added after routing; decap cells break the Metal1 rules in the final layout
+#   sg13g2_IOPad*, sg13g2_Corner*, sg13g2_Filler*, bondpad_*  pad ring cells: the level has no pads
 DONT_USE_CELLS := sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlh* sg13g2_dll* \
   sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_* sg13g2_IOPad* \
   sg13g2_Corner* sg13g2_Filler* bondpad_*
+# Delay cells that hold repair may use, at the clock tree, on the global routes and in the ECO. Each gives the fast-corner
+# delay of several sg13g2_buf_1 in about twice its area. Empty, hold repair uses buffers alone.
+HOLD_CELLS ?= sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # Synthesis
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -88,7 +100,7 @@ export DIE_AREA CORE_AREA PLACE_SITE MACRO_HALO NORTH_CHANNEL SOUTH_CHANNEL IO_P
 export EAST_INSET BLOCK_C2_POCKET C2_BACK_TO_BACK ISLAND_EAST
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
 export PLACE_ROUTING_RESERVES PLACE_LAYER_ADJUSTMENTS GPL_SEED GPL_RC_METRIC GPL_INFLATION
-export CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS
 DROUTE_END_ITER ?= 64
 
 # Final views: filler cells only, from the routed or the repaired database

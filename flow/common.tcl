@@ -21,6 +21,38 @@ proc set_rc_values {} {
   }
 }
 
+# Repair hold with a margin, letting the repair take the delay cells of HOLD_CELLS as well as buffers; they stay out
+# of every other repair
+proc repair_hold {margin} {
+  set cells [string trim $::env(HOLD_CELLS)]
+  set port_buffers {}
+  if {$cells ne ""} {
+    unset_dont_use $cells
+    # Hold the port buffers. Hold repair would otherwise turn some of them into delay cells, which are too weak to drive a
+    # port and no longer count as its buffer; it then puts its delay cells behind them instead.
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend port_buffers $inst
+        }
+      }
+    }
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Ports that the clocks are defined on
 proc clock_ports {} {
   set names {}

@@ -54,7 +54,7 @@ global_route -start_incremental
 
 # Repair hold alone at the fast corner, and leave the rest to the slow session
 if {$::env(ECO_PHASE) eq "hold"} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  repair_hold $::env(ECO_HOLD_SLACK_MARGIN)
   global_route -end_incremental
   record_slack repaired
   close $summary
@@ -68,7 +68,7 @@ if {$::env(ECO_PHASE) eq "hold"} {
 set_dont_use sg13g2_buf_1
 repair_design
 unset_dont_use sg13g2_buf_1
-repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+repair_hold $::env(ECO_HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

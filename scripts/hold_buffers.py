@@ -8,6 +8,8 @@ from collections import Counter, defaultdict
 from check_scan_chains import BUFFER, INVERTER, SCAN_FLOP, Clocks, Netlist, read_lef_directions
 
 HOLD_BUFFER = re.compile(r"hold\d+$")
+# Delay cells, which hold repair may take as well as buffers; their output is X, as a buffer's
+DELAY = re.compile(r"sg13g2_dlygate")
 MACRO = re.compile(r"RM_IHPSG13_")
 REGISTER = re.compile(r"sg13g2_(sdfrbp|dfrbp|dllrq)")
 CFG_CLOCK_ROOT = "u_clkrst.u_cfg_clk_mux.u_cell"
@@ -29,7 +31,7 @@ def hold_names(def_path):
                 break
             elif inside:
                 words = line.split()
-                if len(words) > 2 and words[0] == "-" and HOLD_BUFFER.match(words[1]):
+                if len(words) > 2 and words[0] == "-" and (HOLD_BUFFER.match(words[1]) or DELAY.match(words[2])):
                     names.add(words[1])
     if not inside:
         raise ValueError(f"{def_path} has no COMPONENTS section")
@@ -46,7 +48,7 @@ class Layout:
 
     def is_repeater(self, inst):
         master = self.master(inst)
-        return bool(BUFFER.match(master) or INVERTER.match(master))
+        return bool(BUFFER.match(master) or DELAY.match(master) or INVERTER.match(master))
 
     def loads(self, net):
         return [key for key in self.netlist.net_pins.get(net, []) if self.netlist.direction(*key) != "OUTPUT"]
@@ -63,7 +65,7 @@ class Layout:
             seen.add(net)
             for load in self.loads(net):
                 if load[0] != "PIN" and self.is_repeater(load[0]):
-                    output = "X" if BUFFER.match(self.master(load[0])) else "Y"
+                    output = "Y" if INVERTER.match(self.master(load[0])) else "X"
                     queue.append(self.netlist.net_of(load[0], output))
                 else:
                     found.append(load)
@@ -172,6 +174,23 @@ def register_group(pin):
     return ("port " if pin[0] == "PIN" else "") + re.sub(r"\[\d+\]", "[]", name)
 
 
+def read_lef_areas(paths):
+    """Cell areas in um2 from the SIZE lines of LEF macros."""
+    areas = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    areas[macro] = float(words[1]) * float(words[3].rstrip(";"))
+                elif macro and words == ["END", macro]:
+                    macro = None
+    return areas
+
+
 def describe(name, source, ends):
     start = "none" if source is None else "/".join(source)
     return f"{name}: {start} -> " + ", ".join("/".join(end) for end in ends[:3])
@@ -199,11 +218,14 @@ def main():
 
     print(f"reading {args.layout}", flush=True)
     netlist = Netlist(args.layout, read_lef_directions(args.lef))
+    areas = read_lef_areas(args.lef)
     layout = Layout(netlist)
-    holds = sorted(name for name in netlist.masters if HOLD_BUFFER.match(name))
+    # Hold repair adds cells named hold<number>, and may also turn a buffer that was there into a delay cell
+    holds = sorted(name for name, master in netlist.masters.items() if HOLD_BUFFER.match(name) or DELAY.match(master))
     print(f"{len(netlist.masters)} cells, {len(holds)} hold buffers", flush=True)
     if not holds and not args.allow_none:
-        raise ValueError("no cell is named like a hold buffer (hold<number>); give --allow-none for a layout without them")
+        raise ValueError("no cell is named like a hold buffer (hold<number>) or is a delay cell; give --allow-none for a layout "
+                         "without them")
 
     # Class of the path each buffer serves
     classes = {}
@@ -262,6 +284,26 @@ def main():
     for row in rows:
         lines.append("  ".join(cell.ljust(width) if column == 0 else cell.rjust(width)
                                for column, (cell, width) in enumerate(zip(row, widths))).rstrip())
+    lines.append("")
+    # Cell types of the hold cells, by class, with their area
+    masters = sorted({netlist.masters[name] for name in holds})
+    missing = [master for master in masters if master not in areas]
+    if missing:
+        raise ValueError(f"no LEF size for {', '.join(missing)}")
+    type_rows = [["cell type"] + CLASSES + ["total", "area um2"]]
+    for master in masters:
+        counts = [sum(1 for name in holds if netlist.masters[name] == master and classes[name] == entry)
+                  for entry in CLASSES]
+        type_rows.append([master] + [str(count) for count in counts] + [str(sum(counts)),
+                                                                        f"{sum(counts) * areas[master]:.1f}"])
+    total_area = sum(areas[netlist.masters[name]] for name in holds)
+    type_rows.append(["total"] + [str(sum(1 for name in holds if classes[name] == entry)) for entry in CLASSES]
+                     + [str(len(holds)), f"{total_area:.1f}"])
+    type_widths = [max(len(row[column]) for row in type_rows) for column in range(len(type_rows[0]))]
+    lines.append("hold cells by cell type and class (columns in the order of the classes above), with their area")
+    for row in type_rows:
+        lines.append("  ".join(cell.ljust(width) if column == 0 else cell.rjust(width)
+                               for column, (cell, width) in enumerate(zip(row, type_widths))).rstrip())
     lines.append("")
     for leaf in ("same leaf", "other leaf"):
         lines.append(f"scan links on the {leaf}: {links[(leaf, False)] + links[(leaf, True)]}, "

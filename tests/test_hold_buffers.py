@@ -23,7 +23,7 @@ CELLS = {
     "u_cfg.held_q$_DFF_P_": "sg13g2_sdfrbpq_1",
     "logic_gate": "sg13g2_nand2_1",
     "hold1": "sg13g2_buf_1",
-    "hold2": "sg13g2_buf_1",
+    "hold2": "sg13g2_dlygate4sd1_1",
     "hold3": "sg13g2_buf_1",
     "hold4": "sg13g2_buf_1",
     "hold5": "sg13g2_buf_1",
@@ -36,7 +36,7 @@ NETS = {
     "clk_leaf_b": [("leaf_b", "X"), ("u_core.second_q$_DFF_P_", "CLK")],
     "clk_fall": [("clock_inverter", "Y"), ("u_mem.address_q$_DFF_N_", "CLK")],
     "cfg_root": [("u_clkrst.u_cfg_clk_mux.u_cell", "X"), ("u_cfg.held_q$_DFF_P_", "CLK")],
-    # Scan link across two leaves, through two hold buffers in series
+    # Scan link across two leaves, through a hold buffer and a delay cell in series
     "first_q": [("u_core.first_q$_DFF_P_", "Q"), ("hold1", "A"), ("logic_gate", "A")],
     "hold1_net": [("hold1", "X"), ("hold2", "A")],
     "hold2_net": [("hold2", "X"), ("u_core.second_q$_DFF_P_", "SCD")],
@@ -112,10 +112,17 @@ def cases():
     unlisted = dict(CELLS)
     unlisted["odd_cell"] = "sg13g2_no_such_cell"
     dangling = {net: pins for net, pins in NETS.items() if net != "hold5_net"}
-    unbuffered = {name.replace("hold", "repeater"): master for name, master in CELLS.items()}
+    unbuffered = {name.replace("hold", "repeater"): master.replace("dlygate4sd1", "buf") for name, master in CELLS.items()}
     unbuffered_nets = {net: [(inst.replace("hold", "repeater"), pin) for inst, pin in pins] for net, pins in NETS.items()}
     return [
         ("the small layout is counted by class", (good, None), 0, counts_match),
+        ("the delay cell is counted by type with its area", (good, None), 0,
+         lambda output: re.search(r"^sg13g2_dlygate4sd1_1 +1 +0 +0 +0 +0 +0 +0 +0 +1 +14\.5$", output, re.M)
+         and re.search(r"^sg13g2_buf_1 +1 +1 +1 +0 +1 +1 +1 +0 +6 +43\.5$", output, re.M)),
+        ("a delay cell under another name counts as a hold cell",
+         (make_def({name.replace("hold2", "link7"): master for name, master in CELLS.items()},
+                   {net: [(inst.replace("hold2", "link7"), pin) for inst, pin in pins] for net, pins in NETS.items()},
+                   PORTS), None), 0, counts_match),
         ("the buffers are split by the stage that added them", (good, earlier), 0,
          lambda output: table(output).get("register to register, no logic", [None] * 4)[:2] == ["0", "1"]),
         ("a layout cut off before its nets is refused", (good[:good.index("NETS")], None), 1,
@@ -125,7 +132,7 @@ def cases():
         ("a hold buffer that reaches nothing is refused", (make_def(CELLS, dangling, PORTS), None), 1,
          lambda output: "hold5 reaches no register" in output),
         ("a layout without hold buffers is refused", (make_def(unbuffered, unbuffered_nets, PORTS), None), 1,
-         lambda output: "no cell is named like a hold buffer" in output),
+         lambda output: "no cell is named like a hold buffer (hold<number>) or is a delay cell" in output),
     ]
 
 
