@@ -33,9 +33,3 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports bist_mode] -to $bist_sy
 # Skip hold on bist_mode, as the input has no clock.
 set_false_path -hold -from [get_ports bist_mode] -to $bist_sync
 
-# Scan outputs
-# Bound the path from the cfg_clk side's register that ends a scan chain to scan_out, to one clk period. scan_out is
-# read only in scan shift, where every register runs on test_clk, so its functional value is never used.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_ports scan_out*]
-# Skip hold on that path for the same reason.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_ports scan_out*]

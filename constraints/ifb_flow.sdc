@@ -21,10 +21,21 @@ source constraints/ports_scan_enable.tcl
 # high, and then every register runs on test_clk.
 set_false_path -from [get_ports scan_in*] -to [get_clocks {clk cfg_clk}]
 
+# Skip the scan links between the clk and cfg_clk sides, through the lockup latches of the one chain that holds the
+# cfg_clk registers. They are used only in shift, where both sides run on test_clk; with scan_en left free here they would
+# also be timed between clk and cfg_clk, a pairing that functional mode never makes (scan_en is held low there). The
+# latches exist from the scan stage on.
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups]} {
+  set lockup_outputs [get_pins -of_objects $scan_lockups -filter "direction == output"]
+  set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks cfg_clk]
+  set_false_path -from [get_clocks cfg_clk] -through $lockup_outputs -to [get_clocks clk]
+}
+
 source constraints/resets.tcl
 source constraints/crossings.tcl
 
-# Keep test_clk apart from cfg_clk on the path to scan_out too. A false path outranks the crossing bound there, which
-# would otherwise ask the 40 ns test_clk path to scan_out for the 8 ns of a crossing.
+# Keep test_clk apart from cfg_clk by false paths as well as by the clock groups. Synthesis without them gave a
+# different netlist from the same RTL, so they stay to keep the synthesized netlist of release 1.1.
 set_false_path -from [get_clocks cfg_clk] -to [get_clocks test_clk]
 set_false_path -from [get_clocks test_clk] -to [get_clocks cfg_clk]

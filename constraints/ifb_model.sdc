@@ -23,6 +23,6 @@ set_false_path -from [get_ports scan_in*] -to [get_clocks {clk cfg_clk}]
 source constraints/resets.tcl
 source constraints/crossings.tcl
 
-# Keep test_clk apart from cfg_clk on the path to scan_out too, as in the layout
+# Keep test_clk apart from cfg_clk, as in the layout
 set_false_path -from [get_clocks cfg_clk] -to [get_clocks test_clk]
 set_false_path -from [get_clocks test_clk] -to [get_clocks cfg_clk]

@@ -59,7 +59,8 @@ dict for {domain count} $domain_count {
   puts "SCAN: $count flops behind $domain"
 }
 
-# Split off the smaller domain, which goes to the end of one chain behind a lockup latch
+# Split off the smaller domain, which goes near the end of one chain between two lockup latches, so that every chain
+# ends on a flop of the main domain
 set domains [lsort -stride 2 -index 1 -integer -decreasing $domain_count]
 if {[llength $domains] > 4} {
   error "SCAN: [expr {[llength $domains] / 2}] clock domains, the chains take two"
@@ -116,6 +117,7 @@ proc cut_strips {flops sizes} {
 set tail_strip -1
 if {[llength $tail_flops]} {
   set tail_x [expr {[tcl::mathop::+ {*}[lmap flop $tail_flops {lindex $flop 1}]] / [llength $tail_flops]}]
+  set tail_y [expr {[tcl::mathop::+ {*}[lmap flop $tail_flops {lindex $flop 2}]] / [llength $tail_flops]}]
   set strip 0
   foreach flops_in_strip [cut_strips $main_flops $sizes] {
     if {$tail_x <= [lindex $flops_in_strip end 1] || $strip == $chain_count - 1} {
@@ -206,7 +208,7 @@ proc keep_off_ends {order} {
 }
 
 # Order each strip: one rising-edge flop next to the scan input, the falling-edge flops, then the other
-# rising-edge ones and the tail. The scan input is timed from the rising edge of test_clk, and so the
+# rising-edge ones, the tail and one last rising-edge flop. The scan input is timed from the rising edge of test_clk, and so the
 # first flop must capture on it. A lockup latch keeps the step to the falling-edge flops a whole cycle.
 set chain_order [dict create]
 set strip 0
@@ -241,6 +243,26 @@ foreach flops_in_strip $strips {
     set head [list [lindex $rising $best]]
     set rising [lreplace $rising $best $best]
   }
+  # The strip with the tail keeps back the rising-edge flop of the main domain nearest the tail's centroid, to end the
+  # chain after the tail: the scan output then follows the clk side in every mode, as the other chains do
+  set last {}
+  if {$strip == $tail_strip} {
+    set best -1
+    set nearest 1e30
+    for {set index 0} {$index < [llength $rising]} {incr index} {
+      set flop [lindex $rising $index]
+      set length [distance $tail_x $tail_y [lindex $flop 1] [lindex $flop 2]]
+      if {$length < $nearest && ![is_first_stage $flop]} {
+        set nearest $length
+        set best $index
+      }
+    }
+    if {$best < 0} {
+      error "SCAN: strip $strip has no rising-edge flop to end its chain after the tail"
+    }
+    set last [list [lindex $rising $best]]
+    set rising [lreplace $rising $best $best]
+  }
   set order [concat $head [serpentine $falling 1 $start_x]]
   set x [expr {[llength $order] ? [lindex $order end 1] : $start_x}]
   # End near the ports, or near the top where the tail follows
@@ -254,7 +276,7 @@ foreach flops_in_strip $strips {
     lappend order {*}[loop_order $rising [expr {!$has_falling}] $x]
   }
   if {$strip == $tail_strip} {
-    lappend order {*}[serpentine $tail_flops 1 [lindex $order end 1]]
+    lappend order {*}[serpentine $tail_flops 1 [lindex $order end 1]] {*}$last
   }
   dict set chain_order $chain [keep_off_ends $order]
   incr strip

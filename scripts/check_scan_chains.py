@@ -12,6 +12,8 @@ INVERTER = re.compile(r"sg13g2_inv_")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_")
 TIE_HIGH = "sg13g2_tiehi"
 FIRST_STAGE = "stage1_q"
+# Root of the cfg_clk side's clock: no chain may end behind it, so that scan_out follows the clk side in every mode
+CFG_CLOCK_ROOT = "u_clkrst.u_cfg_clk_mux.u_cell"
 MAX_FANOUT = 8
 LENGTH_TOLERANCE = 0.02
 EXAMPLES = 5
@@ -271,6 +273,8 @@ def check_chain(index, chain, netlist, clocks):
         lockups = []
     if FIRST_STAGE in elements[-1][1]:
         problems.append(f"the chain ends on the synchronizer stage {elements[-1][1]}")
+    if elements[-1][2] == "flop" and clocks.root(netlist.net_of(elements[-1][1], "CLK"))[0] == CFG_CLOCK_ROOT:
+        problems.append(f"the chain ends on {elements[-1][1]}, a register of the cfg_clk side")
     return problems
 
 

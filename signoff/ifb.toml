@@ -46,7 +46,7 @@ reason = "scan chains are stitched after placement; scan_out is driven low in th
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, where a chain passes from a rising-edge flop to a falling-edge one or from the clk side to the cfg_clk side of the test clock muxes; transparent while the launching clock is low"
+reason = "lockup latches of the scan chains, where a chain passes from a rising-edge flop to a falling-edge one or between the clk and cfg_clk sides of the test clock muxes (into the cfg_clk registers of one chain and back out of them); transparent while the launching clock is low"
 
 # Clock-domain crossings (Yellowtail-IFB specification, sections Clocks and resets and Register port)
 [[crossing]]
@@ -71,12 +71,6 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_clkrst.u_cfg_reset.stage1_q", "u_clkrst.u_cfg_reset.stage2_q"]
 reason = "cfg_rst_n is asserted asynchronously and released through the cfg_clk reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cfg.*"]
-to = ["scan_out"]
-reason = "a scan chain that holds the cfg_clk side's registers may end on one of them (which one follows from the placement that orders the chain: cfg_rdata in closure-4, held_wdata[19] in closure-5), and scan_out is read only in scan shift, where every register runs on test_clk; in functional modes its value is not used, and the constraints bound the path from any cfg_clk register to scan_out to one clk period"
 
 [[crossing]]
 scheme = "qualified"

@@ -13,12 +13,14 @@ FLOPS = {
     "u_core.count_q$_DFF_P_": "clk_root",
     "u_core.gated_q$_DFF_P_": "clk_gated",
     "u_core.state_q$_DFF_P_": "clk_root",
+    "u_core.extra_q$_DFF_P_": "clk_root",
+    "u_core.last_q$_DFF_P_": "clk_root",
     "u_cfg.u_sync.stage1_q$_DFF_P_": "cfg_root",
     "u_cfg.u_sync.stage2_q$_DFF_P_": "cfg_root",
 }
 GOOD_CHAINS = [
-    ["u_mem.address_q$_DFF_N_", "u_core.count_q$_DFF_P_", "u_core.gated_q$_DFF_P_"],
-    ["u_core.state_q$_DFF_P_", "u_cfg.u_sync.stage1_q$_DFF_P_", "u_cfg.u_sync.stage2_q$_DFF_P_"],
+    ["u_mem.address_q$_DFF_N_", "u_core.count_q$_DFF_P_", "u_core.gated_q$_DFF_P_", "u_core.extra_q$_DFF_P_"],
+    ["u_core.state_q$_DFF_P_", "u_cfg.u_sync.stage1_q$_DFF_P_", "u_cfg.u_sync.stage2_q$_DFF_P_", "u_core.last_q$_DFF_P_"],
 ]
 
 
@@ -130,17 +132,20 @@ def cases():
         ("a domain change without a lockup latch fails", make_design(GOOD_CHAINS, lockup=False), 1,
          "with 0 lockup latches"),
         ("a chain that ends on a first synchronizer stage fails",
-         make_design([GOOD_CHAINS[0], [GOOD_CHAINS[1][0], GOOD_CHAINS[1][2], GOOD_CHAINS[1][1]]]), 1,
+         make_design([GOOD_CHAINS[0], [GOOD_CHAINS[1][0], GOOD_CHAINS[1][3], GOOD_CHAINS[1][2], GOOD_CHAINS[1][1]]]), 1,
          "the chain ends on the synchronizer stage"),
+        ("a chain that ends on a cfg_clk register fails",
+         make_design([GOOD_CHAINS[0], [GOOD_CHAINS[1][0], GOOD_CHAINS[1][3], GOOD_CHAINS[1][1], GOOD_CHAINS[1][2]]]), 1,
+         "the chain ends on u_cfg.u_sync.stage2_q$_DFF_P_, a register of the cfg_clk side"),
         ("a falling-edge flop behind a rising-edge one passes with a lockup latch",
-         make_design([[GOOD_CHAINS[0][1], GOOD_CHAINS[0][0], GOOD_CHAINS[0][2]], GOOD_CHAINS[1]]), 0,
+         make_design([[GOOD_CHAINS[0][1], GOOD_CHAINS[0][0]] + GOOD_CHAINS[0][2:], GOOD_CHAINS[1]]), 0,
          "0 failure(s)"),
         ("a falling-edge flop behind a rising-edge one fails without a lockup latch",
-         make_design([[GOOD_CHAINS[0][1], GOOD_CHAINS[0][0], GOOD_CHAINS[0][2]], GOOD_CHAINS[1]], edge_lockup=False), 1,
+         make_design([[GOOD_CHAINS[0][1], GOOD_CHAINS[0][0]] + GOOD_CHAINS[0][2:], GOOD_CHAINS[1]], edge_lockup=False), 1,
          "falling-edge follows rising-edge at position 1 (u_mem.address_q$_DFF_N_) with 0 lockup latches"),
-        ("chains of 2 and 4 flops fail the length tolerance",
+        ("chains of 2 and 6 flops fail the length tolerance",
          make_design([GOOD_CHAINS[0][:2], GOOD_CHAINS[0][2:] + GOOD_CHAINS[1]]), 1,
-         "FAIL chain lengths 2 to 4 flops"),
+         "FAIL chain lengths 2 to 6 flops"),
     ]
 
 
