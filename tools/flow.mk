@@ -40,7 +40,7 @@ $(STAMP_DIR)/scan.hash: $(RESULTS_DIR)/3_place.odb FORCE | $(STAMP_DIR)
 
 $(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_scan.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS) $(HOLD_CELLS)" \
 	  $(RESULTS_DIR)/3_scan.odb $(RESULTS_DIR)/3_scan_chains.txt $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_sram_clock.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/cts_port_clock.tcl $(FLOW_DIR)/cts_gate_balance.tcl \
 	  $(FLOW_DIR)/scan_common.tcl $(LAYOUT_SETTINGS) \
@@ -48,9 +48,9 @@ $(STAMP_DIR)/cts.hash: $(RESULTS_DIR)/3_scan.odb FORCE | $(STAMP_DIR)
 
 $(STAMP_DIR)/groute.hash: $(RESULTS_DIR)/4_cts.odb FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(GRT_EARLY_END) $(GRT_REPAIR) $(GRT_SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)" \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(GRT_EARLY_END) $(GRT_REPAIR) $(GRT_SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS) $(HOLD_CELLS)" \
 	  $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
-	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/floorplan_regions.tcl $(LAYOUT_SETTINGS) \
+	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/groute_final.tcl $(FLOW_DIR)/floorplan_regions.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis
@@ -106,6 +106,10 @@ $(RESULTS_DIR)/5_groute.odb: $(STAMP_DIR)/groute.hash | $(REPORTS_DIR) $(LOG_DIR
 	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/groute.tcl > $(LOG_DIR)/5_groute.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/5_groute.log; exit 1)
 	@cat $(LOG_DIR)/5_groute.time
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) /usr/bin/time -f "groute final wall %e s, peak %M KB" -o $(LOG_DIR)/5_groute_final.time \
+	  $(LAYOUT_TOOL) -exit $(FLOW_DIR)/groute_final.tcl > $(LOG_DIR)/5_groute_final.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/5_groute_final.log; exit 1)
+	@cat $(LOG_DIR)/5_groute_final.time
 	@cat $(REPORTS_DIR)/groute_summary.txt
 
 # Picture of the placement, from the DEF since openroad cannot read the layout tool's database
@@ -123,7 +127,7 @@ $(STAMP_DIR)/route.hash: $(RESULTS_DIR)/5_groute.odb FORCE | $(STAMP_DIR)
 
 $(STAMP_DIR)/eco.hash: $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route_slow.spef $(RESULTS_DIR)/6_route_fast.spef FORCE | $(STAMP_DIR)
 	@python3 scripts/content_stamp.py $@ \
-	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DROUTE_END_ITER) $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(ECO_SPLIT) $(DONT_USE_CELLS)" \
+	  --value "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DROUTE_END_ITER) $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(ECO_SPLIT) $(DONT_USE_CELLS) $(HOLD_CELLS)" \
 	  $(RESULTS_DIR)/6_route.odb $(RESULTS_DIR)/6_route_slow.spef $(RESULTS_DIR)/6_route_fast.spef $(RESULTS_DIR)/1_synth.sdc $(SDC_SOURCES) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(LAYOUT_SETTINGS) \
 	  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS) $(FAST_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
