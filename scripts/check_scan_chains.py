@@ -8,6 +8,8 @@ from collections import Counter
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
 LOCKUP = re.compile(r"sg13g2_dllrq_")
 BUFFER = re.compile(r"sg13g2_buf_")
+# Delay cells, which hold repair may put on a scan link as it does buffers
+DELAY = re.compile(r"sg13g2_dlygate")
 INVERTER = re.compile(r"sg13g2_inv_")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_")
 TIE_HIGH = "sg13g2_tiehi"
@@ -125,7 +127,8 @@ class Netlist:
     def net_of(self, inst, pin):
         return self.pin_net.get((inst, pin))
 
-    # Walk back through buffers and pairs of inverters, which timing repair puts in, to the pin that drives a net.
+    # Walk back through buffers, delay cells and pairs of inverters, which timing repair puts in, to the pin that drives
+    # a net.
     # An odd number of inverters gives no source.
     def source(self, net):
         nets = []
@@ -138,7 +141,7 @@ class Netlist:
             master = self.masters[driver[0]]
             if INVERTER.match(master):
                 inverted = not inverted
-            elif not BUFFER.match(master):
+            elif not (BUFFER.match(master) or DELAY.match(master)):
                 break
             net = self.net_of(driver[0], "A")
         else:

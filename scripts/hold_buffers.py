@@ -5,11 +5,9 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from check_scan_chains import BUFFER, INVERTER, SCAN_FLOP, Clocks, Netlist, read_lef_directions
+from check_scan_chains import BUFFER, DELAY, INVERTER, SCAN_FLOP, Clocks, Netlist, read_lef_directions
 
 HOLD_BUFFER = re.compile(r"hold\d+$")
-# Delay cells, which hold repair may take as well as buffers; their output is X, as a buffer's
-DELAY = re.compile(r"sg13g2_dlygate")
 MACRO = re.compile(r"RM_IHPSG13_")
 REGISTER = re.compile(r"sg13g2_(sdfrbp|dfrbp|dllrq)")
 CFG_CLOCK_ROOT = "u_clkrst.u_cfg_clk_mux.u_cell"

@@ -34,7 +34,7 @@ def needs_lockup(previous, flop, edge_lockup):
     return edge_lockup and FLOPS[flop] == "clk_fall" and FLOPS[previous] != "clk_fall"
 
 
-def make_design(chains, lockup=True, edge_lockup=True):
+def make_design(chains, lockup=True, edge_lockup=True, link_cell=None):
     cells = {
         "u_clkrst.u_clk_mux.u_cell": "sg13g2_mux2_2",
         "u_clkrst.u_cfg_clk_mux.u_cell": "sg13g2_mux2_2",
@@ -73,6 +73,11 @@ def make_design(chains, lockup=True, edge_lockup=True):
                 nets[latch] = [(latch, "Q")]
                 source = latch
                 elements.append((latch, "lockup"))
+            if link_cell and flop == "u_core.gated_q$_DFF_P_":
+                cells["hold9"] = link_cell
+                nets[source].append(("hold9", "A"))
+                nets["hold9_net"] = [("hold9", "X")]
+                source = "hold9_net"
             nets[source].append((flop, "SCD"))
             source = f"{flop}.q"
             elements.append((flop, "flop"))
@@ -129,6 +134,10 @@ def cases():
         ("the stitched netlist passes", good, 0, "0 failure(s)"),
         ("a moved SCD breaks chain 0", (move_scd(good[0]), good[1]), 1,
          "position 2 u_core.gated_q$_DFF_P_ SCD is driven by ('PIN', 'scan_in[1]')"),
+        ("a delay cell on a link passes", make_design(GOOD_CHAINS, link_cell="sg13g2_dlygate4sd3_1"), 0,
+         "0 failure(s)"),
+        ("a logic cell on a link fails", make_design(GOOD_CHAINS, link_cell="sg13g2_and2_1"), 1,
+         "u_core.gated_q$_DFF_P_ SCD is driven by ('hold9', 'X')"),
         ("a domain change without a lockup latch fails", make_design(GOOD_CHAINS, lockup=False), 1,
          "with 0 lockup latches"),
         ("a chain that ends on a first synchronizer stage fails",
