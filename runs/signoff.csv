@@ -5,19 +5,19 @@ ifb,bench_latency_cycles,25
 ifb,bench_train_bunches,512
 ifb,bench_train_end_ns,2.34528e+06
 ifb,bench_train_start_ns,2.11972e+06
-ifb,cell_area_um2,1.94485e+06
+ifb,cell_area_um2,1.92737e+06
 ifb,core_area_um2,5.90994e+06
 ifb,die_area_um2,6.1206e+06
 ifb,die_aspect,1.5
-ifb,excepted_endpoints,2746
-ifb,exceptions,34
-ifb,hold_slack_ns,0.056946
+ifb,excepted_endpoints,2738
+ifb,exceptions,32
+ifb,hold_slack_ns,0.112477
 ifb,latency_margin_cycles,5
 ifb,max_delays_ns,8
 ifb,multicycles,3
 ifb,period_ns,8
-ifb,power_mw,95.4817
-ifb,setup_slack_ns,0.288114
+ifb,power_mw,92.6888
+ifb,setup_slack_ns,0.293359
 ifb,synth_cells,102650
-ifb,timed_endpoints,149517
-ifb,wire_length_um,8.64299e+06
+ifb,timed_endpoints,149521
+ifb,wire_length_um,8.67221e+06
