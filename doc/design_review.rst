@@ -1,11 +1,11 @@
 Yellowtail-IFB design review
 ############################
 
-The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second reading
-of the plan and the requirements added the cases R-1 to R-5. The layout runs after release 1.1 added L-1 and L-2, which change
-the floorplan and the feedforward wrappers, and L-3, which is open. Each row gives the failing case, its severity, the fix now
-in the specification (or the reason for none) and the test or run of this project that covers it. Every bench run named here
-passes on the RTL (sign-off run bench-final).
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second
+reading of the plan and the requirements added the cases R-1 to R-5. The layout runs after release 1.1 added L-1 and L-2,
+which change the floorplan and the feedforward wrappers, and L-3, which is accepted as it stands. Each row gives the failing
+case, its severity, the fix now in the specification (or the reason for none) and the test or run of this project that
+covers it. Every bench run named here passes on the RTL (sign-off run bench-final).
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +139,11 @@ passes on the RTL (sign-off run bench-final).
    * - L-3
      - The corridors between the C0/C1 island and the rows of G2 and G5 (184 and 187 um) are the only ways between the east
        end of the band and the rest of the block, and the allocation unit's plane 0 reads C0 and C1, whose pins face
-       opposite corridors. The global routes overflow at the corridors' west mouths: 8 gcell layers in closure-5, and 2 to
-       193 over the placement draws of the router, placer, read-back and grid settings tried.
+       opposite corridors. The global routes overflow at the corridors' mouths: 8 gcell layers in closure-5, 7 in
+       closure-6, and 2 to 193 over the placement draws of the router, placer, read-back and grid settings tried.
      - moderate
-     - None in release 1.1, which keeps the outline, the island's place and the grid. Removing it needs a new place for the
-       island or for the allocation unit (the plan's fallback, the east column gap).
-     - global routing of closure-5 and of the runs in *Global-route overflow at the mouths of the island's corridors*
-       (``runs/``); open
+     - None. The single-track overflow at the mouths is accepted on the planned floorplan and grid from release 1.2, after
+       the attempts recorded in ``runs/``: detailed routing clears it with no violation. Removing it would need a new place
+       for the island or for the allocation unit (the plan's fallback, the east column gap).
+     - global routing of closure-5, closure-6 and the runs in *Global-route overflow at the mouths of the island's
+       corridors* and *Release 1.2: delay cells for hold, clean scan ends and area back within 62%* (``runs/``); accepted

@@ -17,7 +17,7 @@ running north to south and TopMetal2 trunks and straps running east to west acro
 is free for chip wiring.
 
 The macros stand in three columns and six rows, flush with the core's west and east edges, with C0 and C1 in the centre band.
-Their places in die coordinates, as in layout closure-5 (``reports/floorplan_macros.txt``), are:
+Their places in die coordinates, as in layouts closure-5 and closure-6 (``reports/floorplan_macros.txt``), are:
 
 .. list-table::
    :header-rows: 1
@@ -413,11 +413,12 @@ The supply is 1.2 V. Join each tap from a TopMetal2 rail of the chip that meets 
 only outside the block. Keep all chip wiring, on every layer, out of the block's outline except where it lies on a tap. Each VSS
 tap passes through a gap in the block's outer VDD trunk with 5 um to spare on either side.
 
-Supply enters only at six VDD and six VSS pins on TopMetal2, three a rail on each of the north and south edges (a quarter, half
-and three quarters along, VDD 25 um west and VSS 25 um east of each point, 30 um wide). Connect them to the chip's TopMetal2 rails. Of the 2% (24 mV) of drop allowed a rail at 1.25 times the peak
-power, the block takes 12 mV from its taps to its cells and your rails may take 12 mV up to the taps. The peak is the in-train
-workload (91.1 mW on closure-5, the layout of release 1.1; 91.3 mW on closure-4, 89.3 mW on closure-3), and the current of each tap, the block's drop and its drop maps are given in
-*Yellowtail-IFB power and supply integrity*.
+Supply enters only at six VDD and six VSS pins on TopMetal2, three a rail on each of the north and south edges (a quarter,
+half and three quarters along, VDD 25 um west and VSS 25 um east of each point, 30 um wide). Connect them to the chip's
+TopMetal2 rails. Of the 2% (24 mV) of drop allowed a rail at 1.25 times the peak power, the block takes 12 mV from its taps
+to its cells and your rails may take 12 mV up to the taps. The peak is the in-train workload (88.4 mW on closure-6, the
+layout of release 1.2; 91.1 mW on closure-5, 91.3 mW on closure-4), and the current of each tap, the block's drop and its
+drop maps are given in *Yellowtail-IFB power and supply integrity*.
 
 Views
 =====
@@ -471,9 +472,10 @@ and hold checks where sign-off bounds them by one ``clk`` period, ``scan_in`` ca
 scan path has, and the multicycle path from ``scan_en`` to the falling-edge registers is lost. At the chip, constrain these
 ports as the mode files do.
 
-``scan_out[4]`` comes from a register on ``cfg_clk`` (the end of chain 4 from closure-3 on: ``held_wdata[19]`` in closure-5, ``cfg_rdata`` before; chain 5 up to release 1.0), so its arcs
-start at ``cfg_clk`` and ``test_clk``, while the functional budget of the scan outputs names ``clk``. ``make check-views`` lists it
-as a note. Which chain ends on the ``cfg_clk`` side follows from the stitch: take it from the views of your layout.
+Every chain ends on a register of the ``clk`` side, so each ``scan_out`` bit has its arcs from ``clk`` and ``test_clk``, as
+its budgets name them, and no arc from ``cfg_clk``. The chain that holds the 90 registers of the ``cfg_clk`` side passes
+back to the ``clk`` side through a second lockup latch before it ends. ``make check-views`` confirms that no output arc of
+``scan_out`` starts at ``cfg_clk``, and ``make check-scan`` fails a chain that ends on a ``cfg_clk`` register.
 
 Constraints
 -----------
@@ -683,13 +685,14 @@ modes are:
 Scan chains
 -----------
 
-There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and ordered again by clock leaf once
-the clock tree is built. The scan pins lie on the south edge in the order ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``,
-``scan_out[0]`` to ``scan_out[15]``, eastwards. A lockup latch (sg13g2_dllrq_1) stands where a chain passes from a rising-edge
-flop to the falling-edge flops of the memory wrappers, after the chain's first flop, and where chain 4 passes from the ``clk``
-side to the 90 flops of the ``cfg_clk`` side. Lockup latches add no shift cycle. The lengths below are those of layout run
-closure-5, the layout of release 1.1 (``scan_chains.txt`` of the run, which lists every flop in order). The flow stitches the
-chains again in each layout run, so take the lengths from the ``scan_chains.txt`` that comes with your views.
+There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and ordered again by clock leaf
+once the clock tree is built. The scan pins lie on the south edge in the order ``scan_en``, ``scan_in[0]`` to
+``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, eastwards. A lockup latch (sg13g2_dllrq_1) stands where a chain passes
+from a rising-edge flop to the falling-edge flops of the memory wrappers, after the chain's first flop, and where chain 4
+passes from the ``clk`` side to the 90 flops of the ``cfg_clk`` side and back. Lockup latches add no shift cycle. The
+lengths below are those of layout run closure-6, the layout of release 1.2 (``scan_chains.txt`` of the run, which lists
+every flop in order). The flow stitches the chains again in each layout run, so take the lengths from the
+``scan_chains.txt`` that comes with your views.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +705,7 @@ chains again in each layout run, so take the lengths from the ``scan_chains.txt`
      - 1
    * - 4
      - 901
-     - 811 (``clk`` to ``cfg_clk`` side)
+     - 810 (``clk`` to ``cfg_clk`` side) and 900 (``cfg_clk`` back to ``clk`` side)
    * - 5, 11
      - 901
      - none
@@ -711,7 +714,9 @@ chains again in each layout run, so take the lengths from the ``scan_chains.txt`
      - 1
 
 That is 14,415 flops in all (14,254 up to release 1.0; release 1.1 adds 161 registers, the 160 of the table read-back's first
-stage and one that delays the table acknowledge, and the chain of the ``cfg_clk`` side moved from 5 to 4).
+stage and one that delays the table acknowledge, and the chain of the ``cfg_clk`` side moved from 5 to 4). From release 1.2
+chain 4 ends on ``u_csr.request_wdata_q[31]``, a ``clk`` register, where it ended on ``held_wdata[19]`` of the ``cfg_clk``
+side before.
 
 Shift and capture
 -----------------
@@ -777,9 +782,9 @@ The places of the macros are given in the table of section Outline and origin.
 Figures
 =======
 
-The figures below come from the layout of release 1.1, closure-5 (``make signoff`` in a clean clone of commit 06ff854), and its
-whole sign-off run signoff-closure5, which ended in SIGNOFF PASS, recorded in *closure-5: the feedforward fields interleaved at
-the pins*.
+The figures below come from the layout of release 1.2, closure-6 (``make signoff`` in a clean clone of commit 89d3e70), and
+its whole sign-off run signoff-closure6, which ended in SIGNOFF PASS, recorded in *Release 1.2: delay cells for hold, clean
+scan ends and area back within 62%*.
 
 .. list-table::
    :header-rows: 1
@@ -789,17 +794,17 @@ the pins*.
      - measured by
    * - latency from the last BPM beat to the kicks, on the final netlist
      - 25 ``clk`` cycles at 32 lanes, one bunch every 55 cycles, 512 of 512 bunches correct
-     - ``make gate-workload`` in closure-5, signoff-closure5's gatesim
+     - ``make gate-workload`` in closure-6, signoff-closure6's gatesim
    * - clock insertion delay, slow corner
-     - ``clk`` 1.65 to 2.74 ns (SRAM clock pins to registers), ``cfg_clk`` 0.59 to 0.69 ns, ``test_clk`` 2.18 to 3.34 ns
-       (closure-3: 1.87 to 3.00, 0.59 to 0.69 and 2.40 to 3.60 ns)
-     - ``make timing`` in closure-5 (``logs/final_modes_func_slow.log``, ``logs/final_modes_shift_slow.log``)
+     - ``clk`` 2.14 to 3.38 ns (SRAM clock pins to registers), ``cfg_clk`` 0.62 to 0.73 ns, ``test_clk`` 2.70 to 4.03 ns
+       (closure-5: 1.65 to 2.74, 0.59 to 0.69 and 2.18 to 3.34 ns, with a tree of 3,466 buffers against 2,736)
+     - ``make timing`` in closure-6 (``logs/final_modes_func_slow.log``, ``logs/final_modes_shift_slow.log``)
    * - worst setup and hold slack, every mode and corner
-     - +0.288 ns, +0.057 ns
-     - signoff-closure5
+     - +0.293 ns, +0.112 ns (closure-5: +0.288 ns, +0.057 ns)
+     - signoff-closure6
    * - power, in-train workload and scan shift (typical corner)
-     - 91.1 mW and 84.2 mW; sign-off's 95.5 mW
-     - ``make grid-final grid-shift`` on closure-5, signoff-closure5
+     - 88.4 mW and 83.0 mW; sign-off's 92.7 mW (closure-5: 95.5 mW)
+     - ``make grid-final grid-shift`` on closure-6, signoff-closure6
    * - static drop at 1.25 times the peak, block only
-     - 8.26 mV (VDD) and 6.65 mV (VSS) of the block's 12 mV (closure-5)
+     - 9.11 mV (VDD) and 6.95 mV (VSS) of the block's 12 mV (closure-6)
      - ``make grid-final``, and sign-off's ir check

@@ -469,12 +469,13 @@ pipeline step that a reset must cut. In shift and capture mode ``test_mode`` byp
 DFT
 ===
 
-Every register is a scan flop. There are 16 scan chains (``scan_in[i]`` to ``scan_out[i]``), balanced to within 2% of each other
-and stitched by placement. Once the clock tree is built, each chain is ordered again by clock leaf, keeping its flops, lockups and
-ends (release 1.1), so that most links join two flops on one leaf. A chain changes clock domain only through a lockup latch (sg13g2_dllrq_1) and never ends on a
-synchronizer's first stage. The clock gates are sg13g2_slgcp_1 with ``scan_en`` on the test enable. They gate the lane array, the
-state unit, the BIST controller and the memory wrappers' registers when these are idle. In the RTL the scan ports are declared and
-``scan_out`` is driven low; the chains are stitched after placement.
+Every register is a scan flop. There are 16 scan chains (``scan_in[i]`` to ``scan_out[i]``), balanced to within 2% of each
+other and stitched by placement. Once the clock tree is built, each chain is ordered again by clock leaf, keeping its flops,
+lockups and ends (release 1.1), so that most links join two flops on one leaf. A chain changes clock domain only through a
+lockup latch (sg13g2_dllrq_1), and it never ends on a synchronizer's first stage or, from release 1.2, on a register of the
+``cfg_clk`` side. The clock gates are sg13g2_slgcp_1 with ``scan_en`` on the test enable. They gate the lane array, the
+state unit, the BIST controller and the memory wrappers' registers when these are idle. In the RTL the scan ports are
+declared and ``scan_out`` is driven low; the chains are stitched after placement.
 
 Floorplan
 =========
