@@ -21,7 +21,8 @@ drop 9.11 mV (VDD) and 6.95 mV (VSS); scan shift 83.0 mW, 6.91 and 4.46 mV; wors
 The workload draws 2.7 mW less than on closure-5, 2.4 mW of it in the clock network. The VDD drop still rose by 0.85 mV. Its
 worst pin is now on the core's east edge just south of G2, where closure-5 had its worst VDD pin in scan shift, and the
 cause was not traced. It stays within the block's 12 mV share. The detailed tables, tap currents and maps below are
-closure-6's and come from these two runs. The sign-off power figure quoted further down is closure-5's.
+closure-6's and come from these two runs. Sign-off's power check reports 92.7 mW for the workload (signoff-closure6), and
+its ir check passes.
 
 Release 1.1 on closure-5
 ========================
@@ -187,13 +188,13 @@ In scan shift the memory model charges the functional port and the BIST port of 
 Liberty has no condition on A_BIST_EN, which selects one of them. The shift figure for the memories is therefore about twice
 what a memory can draw, and the shift total stays below the workload's.
 
-Sign-off's power check reports 95.5 mW for the same workload on closure-5 (run signoff-closure5) and reported 93.5 mW on
-closure-2 (run signoff-closure2), there split into 54.2 mW sequential, 24.2 mW clock, 9.1 mW combinational and 6.0 mW for
-the memories. It counts the flip-flops' clock-pin energy twice in the states where a flip-flop keeps its value, and it takes
-a memory read at the product of the A_MEN and A_REN probabilities instead of at the read rate. The causes and the hand
-checks are recorded with the runs (Yellowtail-IFB runs, Power by group). Scaling closure-5's worst drop linearly, 1.25 times
-95.5 mW would give about 8.7 mV, and 1.25 times 109.0 mW (sign-off's figure on closure-2 with the memory reads at the read
-rate) about 9.9 mV, so the shares below hold either way.
+Sign-off's power check reports 92.7 mW for the same workload on closure-6 (run signoff-closure6), 95.5 mW on closure-5 and
+93.5 mW on closure-2 (run signoff-closure2), there split into 54.2 mW sequential, 24.2 mW clock, 9.1 mW combinational and
+6.0 mW for the memories. It counts the flip-flops' clock-pin energy twice in the states where a flip-flop keeps its value,
+and it takes a memory read at the product of the A_MEN and A_REN probabilities instead of at the read rate. The causes and
+the hand checks are recorded with the runs (Yellowtail-IFB runs, Power by group). Scaling closure-6's worst drop linearly,
+1.25 times 92.7 mW would give about 9.6 mV, and 1.25 times 109.0 mW (sign-off's figure on closure-2 with the memory reads at
+the read rate) about 11.2 mV, so the shares below hold either way.
 
 Static drop and its share of the budget
 =======================================

@@ -13,8 +13,9 @@ ECO's routing, marked router. Cell area is the standard-cell area of the placed 
 sign-off (``cell_area_um2`` in ``signoff.csv``) and the floorplan check give it, unless the row says otherwise. A run whose
 record gives no such figure reads "not measured".
 
-*Releases 1.0 and 1.1: layouts and trials* (``releases.rst``) sums up the layouts of each release, their figures and what is
-left open.
+*Releases 1.0 and 1.1: layouts and trials* (``releases.rst``) sums up the layouts of those releases, their figures and what
+was left open. *Release 1.2: delay cells for hold, clean scan ends and area back within 62%* (``release_1_2.rst``) does the
+same for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -956,3 +957,83 @@ left open.
      - not measured
      - not measured
      - corridor_mouths.rst
+   * - dA
+     - to the final stage, 8 threads: delay cells free in hold repair, port buffers not held, new scan stitch
+     - +0.049 (global route; the clk to cfg_clk scan link)
+     - 0.000
+     - +0.076 (global route)
+     - 8 gcell layers
+     - the final stage stopped: hold repair had turned 76 port buffers and 6 scan input buffers into delay cells
+     -
+     - not measured
+     - not measured
+     - release_1_2.rst
+   * - dB, dA2
+     - to the final stage, 8 threads, the repaired netlist routed again in the repair session: buffers only (dB), delay
+       cells with port buffers held (dA2)
+     - +0.360, +0.400 (global route)
+     - 0.000
+     - +0.077, -0.032 (global route)
+     - 9 and 13 gcell layers
+     - 2,231 and 1,724 hold cells; dA2's final netlist passed sign-off's crossings (12 of 12) and structure checks (so-dA2)
+     -
+     - not measured
+     - 1,934,564 and 1,927,985 um2
+     - release_1_2.rst
+   * - dT1, dT2
+     - clock tree step alone: closure-5's stitched database with the new constraints (dT1), the new stitch with closure-5's
+       constraints (dT2)
+     - -1.175, -1.246 (tree, before repair)
+     -
+     - -1.046, -1.598 (tree, before repair)
+     -
+     - trees of 3,466 and 2,736 buffers: the stitch decides the tree
+     -
+     - not measured
+     - not measured
+     - release_1_2.rst
+   * - dA4, dB2
+     - to the final stage, 8 threads, the repaired netlist routed again in a session of its own: delay cells (dA4), buffers
+       only (dB2)
+     - +0.203 (dA4, ``make timing``, func); +0.054 (dB2, ECO)
+     - 0.000
+     - +0.074 (dA4, ``make timing``, shift fast); +0.050 (dB2, ECO fast)
+     - 7 and 6 gcell layers
+     - 1,676 and 2,480 hold cells (13,975 and 18,331 um2); dA4: 0 router violations, scan check and flush pass
+     -
+     - 0 (router), dA4
+     - 1,927,372 and 1,936,409 um2
+     - release_1_2.rst
+   * - closure-6, signoff-closure6
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 89d3e70, empty HOME, 8 threads
+     - +0.293 (sign-off)
+     - 0.000
+     - +0.112 (sign-off)
+     - 7 gcell layers (Metal1 1, Metal2 1, Metal3 1, Metal4 1, Metal5 3)
+     - 102,650 / final DEF byte for byte dA4's; SIGNOFF PASS, 29 checks; own checks pass; 1,676 hold cells
+     - 61.47%
+     - 0 (sign-off, with the extra rules); 0 (router)
+     - 1,927,370 um2
+     - release_1_2.rst
+   * - release-5
+     - ``signoff run signoff/ifb.toml --release`` at 4029e54 on the build of closure-6
+     - SIGNOFF PASS, 30 checks with the release bars, record 24 of 24, 57 minutes
+     -
+     -
+     -
+     -
+     -
+     - 0 (sign-off, without the extra rules)
+     - not measured
+     - release_1_2.rst
+   * - ci-16
+     - .ci/run on a clean clone of b87dfe1, empty HOME
+     - 16 of 16 steps in 1045 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-6's
+     -
+     - not measured
+     - not measured
+     - release_1_2.rst
