@@ -111,7 +111,7 @@ The five survivors of mutants-4 and their reasons are listed in the testbench's 
 RTL with ``macro_bist_ren`` inverted in every wrapper passes ``bist`` and fails ``bist_fault`` on the three stuck cell runs.
 
 Early checks on the placed layout (runs early-1 and early-2)
-===========================================================
+============================================================
 
 With the func, shift and bist modes (early-1) every early check passed:
 
