@@ -978,7 +978,7 @@ same for release 1.2.
      - 2,231 and 1,724 hold cells; dA2's final netlist passed sign-off's crossings (12 of 12) and structure checks (so-dA2)
      -
      - not measured
-     - 1,934,564 and 1,927,985 um2
+     - 1,934,564 and 1,927,985 um2 (summed from the final DEF and the cells' LEF sizes, not sign-off)
      - release_1_2.rst
    * - dT1, dT2
      - clock tree step alone: closure-5's stitched database with the new constraints (dT1), the new stitch with closure-5's
@@ -1002,7 +1002,7 @@ same for release 1.2.
      - 1,676 and 2,480 hold cells (13,975 and 18,331 um2); dA4: 0 router violations, scan check and flush pass
      -
      - 0 (router), dA4
-     - 1,927,372 and 1,936,409 um2
+     - 1,927,372 and 1,936,409 um2 (summed from the final DEF and the cells' LEF sizes, not sign-off)
      - release_1_2.rst
    * - closure-6, signoff-closure6
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 89d3e70, empty HOME, 8 threads
