@@ -19,9 +19,10 @@ Delay cells in hold repair
 global routes and in the ECO, and held out again for every other repair, so synthesis and setup repair never take them. The
 other exclusions stay, each with its reason in the Makefile. The first run (dA) showed that hold repair also turns existing
 buffers into delay cells: 45 input port buffers, 31 output port buffers and 6 scan input buffers became delay cells, and the
-final stage stopped on its own check (60 ports met a delay cell instead of a buffer). A delay cell is too weak to drive an
-output port, so the repair now holds every buffer on a port net while it runs, and puts its delay cells behind them. Buffers
-that it turns into delay cells elsewhere (scan links) are counted as hold cells by ``make hold-buffers``.
+final stage stopped on its own check (60 ports met a delay cell instead of a buffer). A delay cell is a weak driver for an
+output port and does not count as its buffer, so the repair now holds every buffer on a port net while it runs, and puts its
+delay cells behind them. Buffers that it turns into delay cells elsewhere (scan links) are counted as hold cells by ``make
+hold-buffers``.
 
 Runs dA4 and dB2 are the same flow with and without the delay cells:
 
