@@ -50,23 +50,25 @@ module ifb_cfg (
   end
 
   // Drive the request level
-  // The level and the served flag change only once cfg_ack has been high
-  // for a full cycle. An acknowledge that rst_n clears at the edge that set
-  // it is then never counted, and the access is repeated after the reset.
+  // The level falls only once cfg_ack has been high for a full cycle, or when
+  // an access returns for a request that was already dropped. An acknowledge
+  // that rst_n clears at the edge that set it is then never counted, and the
+  // access is repeated after the reset.
   always_ff @(posedge cfg_clk or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request_level <= 1'b0;
     end else if (take) begin
       request_level <= 1'b1;
-    end else if (cfg_ack) begin
+    end else if (cfg_ack || (arrived && !cfg_req)) begin
       request_level <= 1'b0;
     end
   end
 
+  // Mark a request held past its acknowledge
   always_ff @(posedge cfg_clk or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       served <= 1'b0;
-    end else if (request_level && cfg_ack) begin
+    end else if (request_level && cfg_ack && cfg_req) begin
       served <= 1'b1;
     end else if (!cfg_req) begin
       served <= 1'b0;
@@ -84,15 +86,17 @@ module ifb_cfg (
   );
 
   // Acknowledge and return read data
+  // Every low sample of cfg_req clears the acknowledge, ahead of an arrival,
+  // so that a request raised again at once waits for cfg_ack to fall.
   assign ack_reset_n = rst_cfg_n & rst_to_cfg_n;
 
   always_ff @(posedge cfg_clk or negedge ack_reset_n) begin
     if (!ack_reset_n) begin
       cfg_ack <= 1'b0;
-    end else if (arrived) begin
-      cfg_ack <= 1'b1;
     end else if (!cfg_req) begin
       cfg_ack <= 1'b0;
+    end else if (arrived) begin
+      cfg_ack <= 1'b1;
     end
   end
 
