@@ -338,21 +338,22 @@ module ifb #(
   );
 
   ifb_bist u_bist (
-    .clk           (clk_bist),
-    .rst_core_n    (rst_core_n),
-    .bist_owner    (bist_owner),
-    .bist_start    (bist_start),
-    .bist_done     (bist_done),
-    .bist_fail_out (bist_fail),
-    .bist_enable   (bist_macro_enable),
-    .bist_men      (bist_men),
-    .bist_wen      (bist_wen),
-    .bist_ren      (bist_ren),
-    .bist_address  (bist_address),
-    .bist_pattern  (bist_pattern),
-    .bist_clear    (bist_clear),
-    .bist_fail_in  (bist_macro_fail),
-    .bist_busy     (bist_busy)
+    .clk            (clk_bist),
+    .rst_core_n     (rst_core_n),
+    .bist_owner     (bist_owner),
+    .bist_mode_sync (bist_mode_sync),
+    .bist_start     (bist_start),
+    .bist_done      (bist_done),
+    .bist_fail_out  (bist_fail),
+    .bist_enable    (bist_macro_enable),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_address   (bist_address),
+    .bist_pattern   (bist_pattern),
+    .bist_clear     (bist_clear),
+    .bist_fail_in   (bist_macro_fail),
+    .bist_busy      (bist_busy)
   );
 
   // gain memories

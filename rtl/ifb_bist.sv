@@ -4,6 +4,7 @@ module ifb_bist (
   input  logic        clk,
   input  logic        rst_core_n,
   input  logic        bist_owner,
+  input  logic        bist_mode_sync,
   input  logic        bist_start,
   output logic        bist_done,
   output logic [19:0] bist_fail_out,
@@ -28,6 +29,7 @@ module ifb_bist (
 
   state_t      state;
   logic        guard;
+  logic        abandon;
   logic [1:0]  group;
   logic        checkerboard;
   logic [2:0]  element;
@@ -107,10 +109,13 @@ module ifb_bist (
   assign element_done = descending ? (address == 9'd0) : (address == last_address);
 
   // Step through groups, backgrounds, elements and addresses
+  // A run that sees the synchronized bist_mode low is abandoned: it goes
+  // through the drain and leave guard cycles to idle and raises no done flag.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state <= IDLE;
       guard <= 1'b0;
+      abandon <= 1'b0;
       group <= 2'd0;
       checkerboard <= 1'b0;
       element <= 3'd0;
@@ -121,6 +126,7 @@ module ifb_bist (
         IDLE: begin
           if (start) begin
             state <= ENTER;
+            abandon <= 1'b0;
             group <= 2'd0;
             checkerboard <= 1'b0;
             element <= 3'd0;
@@ -130,12 +136,20 @@ module ifb_bist (
         end
         ENTER: begin
           guard <= ~guard;
-          if (guard) begin
+          if (!bist_mode_sync) begin
+            state <= DRAIN;
+            guard <= 1'b0;
+            abandon <= 1'b1;
+          end else if (guard) begin
             state <= RUN;
           end
         end
         RUN: begin
-          if (!address_done) begin
+          if (!bist_mode_sync) begin
+            state <= DRAIN;
+            write_phase <= 1'b0;
+            abandon <= 1'b1;
+          end else if (!address_done) begin
             write_phase <= 1'b1;
           end else begin
             write_phase <= 1'b0;
@@ -155,14 +169,16 @@ module ifb_bist (
         end
         DRAIN: begin
           guard <= ~guard;
+          abandon <= abandon | ~bist_mode_sync;
           if (guard) begin
             state <= LEAVE;
           end
         end
         LEAVE: begin
           guard <= ~guard;
+          abandon <= abandon | ~bist_mode_sync;
           if (guard) begin
-            if (group == 2'd2) begin
+            if (group == 2'd2 || abandon || !bist_mode_sync) begin
               state <= IDLE;
             end else begin
               state <= ENTER;
@@ -222,7 +238,7 @@ module ifb_bist (
       bist_done <= 1'b0;
       bist_fail_out <= '0;
     end else begin
-      finished_first <= state == LEAVE && guard && group == 2'd2;
+      finished_first <= state == LEAVE && guard && group == 2'd2 && !abandon && bist_mode_sync;
       finished <= finished_first;
       if (start) begin
         bist_done <= 1'b0;
@@ -237,6 +253,9 @@ module ifb_bist (
     end
   end
 
-  assign bist_busy = state != IDLE;
+  // Report busy until the done flag has settled
+  // The clock gate stays open while busy, so a run that bist_mode cuts is
+  // left through its guard cycles and the done flag is never left half-way.
+  assign bist_busy = (state != IDLE) || finished_first || finished;
 
 endmodule

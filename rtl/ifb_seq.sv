@@ -111,6 +111,7 @@ module ifb_seq #(
   logic [1:0]  owner_q;
   logic        armed_q;
   logic        start_pending_q;
+  logic        end_held_q;
   logic        start_marker;
   logic        start_go;
   logic        train_busy;
@@ -243,6 +244,8 @@ module ifb_seq #(
   assign next_expected = (pending_bunch_q[11]) ? 13'd2048 : 13'(pending_bunch_q) + 13'd1;
 
   // macro ownership
+  // An end marker seen while the start waits for a table access is held, and
+  // ends the train in the cycle after it starts. A later start marker drops it.
   assign start_marker = start_rise && owner_q == OWNER_TABLE && !bist_sync;
   assign start_go = (start_marker || start_pending_q) && !table_busy_q && !bist_sync;
   assign train_busy = bunch_active_q || pass_active_q || (prefetch_q != 4'd0);
@@ -251,8 +254,10 @@ module ifb_seq #(
     if (!rst_n) begin
       owner_q <= OWNER_TABLE;
       start_pending_q <= 1'b0;
+      end_held_q <= 1'b0;
     end else begin
       start_pending_q <= (start_marker || start_pending_q) && table_busy_q && !bist_sync;
+      end_held_q <= start_pending_q && !start_rise && (end_rise || end_held_q);
       case (owner_q)
         OWNER_TABLE: begin
           if (start_go) begin
@@ -284,7 +289,7 @@ module ifb_seq #(
     end else begin
       if (start_go) begin
         armed_q <= 1'b1;
-      end else if (end_rise && !start_rise) begin
+      end else if ((end_rise && !start_rise) || end_held_q) begin
         armed_q <= 1'b0;
       end else if (bist_sync) begin
         armed_q <= 1'b0;
@@ -610,7 +615,7 @@ module ifb_seq #(
   // modes and status
   // No kick set follows bunch 2047, as there is no bunch 2048.
   assign output_blocked = bist_sync || expected_q[11];
-  assign bist_enable = bist_sync;
+  assign bist_enable = bist_sync || bist_busy;
   assign bist_owner = owner_q == OWNER_BIST;
   assign train_armed = armed_q;
   assign owner_table = owner_q == OWNER_TABLE;
