@@ -245,6 +245,14 @@ modes: $(RESULTS_DIR)/3_place.def
 timing: $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final_slow.spef $(RESULTS_DIR)/6_final_fast.spef
 	$(call mode_timing,$(RESULTS_DIR)/6_final.def,$(RESULTS_DIR)/6_final,$(REPORTS_DIR)/final_modes.txt,$(REPORTS_DIR)/final_paths.txt)
 
+# Router violations and unrouted nets of both routing stages, and setup and hold slack of the routed, extracted layout in
+# every mode at both corners. A miss fails unless signoff/pending lists its key (router-violations, unrouted-nets,
+# setup-slack, hold-slack).
+.PHONY: check-routed
+check-routed: timing
+	python3 scripts/check_routed.py --route $(REPORTS_DIR)/route_summary.txt --eco $(REPORTS_DIR)/eco_route_summary.txt \
+	  --timing $(REPORTS_DIR)/final_modes.txt --modes $(MODES) --pending signoff/pending
+
 # Extraction of a routed DEF with the kit's rules. These are nominal only, and the corners scale their capacitance
 # by 1.12 (slow, maximum) and 0.88 (fast, minimum), as sign-off's timing does.
 $(RESULTS_DIR)/%.spef: $(RESULTS_DIR)/%.def $(FLOW_DIR)/extract.tcl
@@ -359,10 +367,10 @@ grid-shift: $(FINAL_NETLIST_FILE)
 	  POWER_MACRO_ACCESS=independent
 
 # Sign-off from a clean checkout: the flow to GDS, the project's own checks of the final layout, then the whole
-# sign-off command. CI runs all of these checks but timing and the grid analysis.
+# sign-off command. CI runs all of these checks but the grid analysis.
 .PHONY: signoff own-checks
 own-checks: $(RESULTS_DIR)/6_final.gds
-	$(MAKE) -j1 check-floorplan check-scan timing reset-rtl reset-broken scan-flush-final reset-final \
+	$(MAKE) -j1 check-floorplan check-scan check-routed reset-rtl reset-broken scan-flush-final reset-final \
 	  equivalence-final equivalence-broken gate-workload gate-workload-broken grid-final grid-shift grid-refusals \
 	  hold-buffers channel-nets views check-views
 

@@ -94,3 +94,31 @@ proc unbuffered_ports {{skip {}}} {
   }
   return $names
 }
+
+# Count the router's violations and the nets left without wires, for the routed layout's check
+proc write_route_summary {drc_report summary_file label} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach line [split [read $handle] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $handle
+  }
+  set summary [open $summary_file w]
+  puts $summary "router_violations $violations"
+  puts $summary "unrouted_nets $unrouted"
+  close $summary
+  puts "$label: $violations router violations, $unrouted unrouted nets"
+}

@@ -75,6 +75,7 @@ check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
+write_route_summary $reports/eco_drc.rpt $reports/eco_route_summary.txt ECO
 record_slack repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_after.rpt
 close $summary

@@ -26,31 +26,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DROUTE
 check_antennas -report_file $reports/route_antennas.rpt
 
 # Count what the router left
-set block [ord::get_db_block]
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set handle [open $reports/route_drc.rpt]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $handle
-}
-set summary [open $reports/route_summary.txt w]
-puts $summary "router_violations $violations"
-puts $summary "unrouted_nets $unrouted"
-close $summary
-puts "ROUTE: $violations router violations, $unrouted unrouted nets"
+write_route_summary $reports/route_drc.rpt $reports/route_summary.txt ROUTE
 
 write_db $::env(RESULTS_DIR)/6_route.odb
 write_def $::env(RESULTS_DIR)/6_route.def

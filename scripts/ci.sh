@@ -14,7 +14,7 @@ rm -f "$log_dir"/*.result
 
 # Every step that must leave a result
 expected=(model scripts function lanes16 reset-rtl scan-protocol place early floorplan floorplan-broken flow equivalence
-    gate-workload scan-chains scan-flush reset-netlist)
+    gate-workload routed scan-chains scan-flush reset-netlist)
 
 # Run one step with its output in a log, and record its result and time. A step behind a failed one is
 # recorded as failed without running.
@@ -78,6 +78,8 @@ layout_checks() {
         make equivalence-final equivalence-broken &
     step gate-workload "workload on the final netlist, and a cut kick bit that must fail" \
         make gate-workload gate-workload-broken NETLIST=build/ifb/6_final.v &
+    step routed "router violations, unrouted nets and slack of the routed, extracted layout" make check-routed \
+        NUM_THREADS="$flow_threads" &
     step scan-chains "scan chains of the final layout" make check-scan
     step scan-flush "scan flush of the final netlist, and a broken chain that must fail" make scan-flush-final
     step reset-netlist "four-state reset on the final netlist" make reset-final
