@@ -604,9 +604,8 @@ The host writes the gain, feedforward and constrained gain tables through the re
 3. Lower ``cfg_req``.
 4. The block lowers ``cfg_ack``. Raise ``cfg_req`` for the next access only after ``cfg_ack`` is seen low.
 
-An access takes about five ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``; from release 1.1 a table read takes one ``clk``
-cycle more inside the block, which the handshake absorbs. Each 64-bit table word is written as two halves, bits
-31:0 at the even address and bits 63:32 at the odd one.
+An access takes about five ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack`` for a control register and about seven for a table
+half. Each 64-bit table word is written as two halves, bits 31:0 at the even address and bits 63:32 at the odd one.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +628,7 @@ cycle more inside the block, which the handshake absorbs. Each 64-bit table word
 
 Tables can be written only while no train runs. After reset and between trains the table path owns the memories, which
 ``STATUS`` bit 1 shows. A train takes them at ``tm_train_start`` and returns them once it has ended and its pipeline is empty, at
-most 70 ``clk`` cycles after ``tm_train_end``. A table access made while a train or the BIST owns the memories is
+most 70 ``clk`` cycles after the train ends, however it ends. A table access made while a train or the BIST owns the memories is
 acknowledged without effect, a read returns 0, and the sticky bit ``refused`` (``STATUS`` bit 4) is set. To load the tables:
 
 1. Wait until ``STATUS`` bit 1 reads 1, and clear ``refused`` by writing 1 to bit 4 of ``CLEAR`` (0x8002).
@@ -750,7 +749,7 @@ in a train. It runs on ``clk`` at 125 MHz.
    ``tm_train_end``, ``kick_valid`` stays low from the third ``clk`` edge, and the BIST takes the memories once no table access is
    in flight (``STATUS`` bit 3).
 2. Raise ``bist_start``. Its rising edge starts the run, clears ``bist_done`` and every fail flag, and is ignored while the BIST
-   does not own the memories.
+   does not own the memories or a run is in progress.
 3. Wait for ``bist_done`` (also ``STATUS`` bit 12). A run takes about 25,600 ``clk`` cycles (205 us), counted from its sequence.
    ``bist_done`` stays high until the next start.
 4. Read ``bist_fail``. Each bit is set by any failing read of its macro and held until the next start.
@@ -776,6 +775,9 @@ in a train. It runs on ``clk`` at 125 MHz.
      - C0 to C3
      - ``gen_cons[c].u_cons``
      - constrained gains, C0 and C1 plane x, C2 and C3 plane y
+
+If ``bist_mode`` falls during a run, the BIST abandons it, ``bist_done`` stays low and ``bist_fail`` is not a valid result, and the
+table path takes the memories back once the BIST is idle. Reload every table in that case too.
 
 The places of the macros are given in the table of section Outline and origin.
 

@@ -212,9 +212,11 @@ The port is a four-phase handshake on ``cfg_clk``:
 4. The block lowers ``cfg_ack``. The requester may raise ``cfg_req`` for the next access only after it has seen ``cfg_ack`` low.
 
 The request crosses to ``clk`` as a level through a two-flop synchronizer while address and data are held in ``cfg_clk`` registers,
-and the acknowledge crosses back the same way. An access takes about five ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``. Writes
-are idempotent and no read has a side effect, so an access that is repeated after a reset does no harm. A ``cfg_req`` that stays high
-after ``cfg_ack`` starts no new access.
+and the acknowledge crosses back the same way. Counted from the ``cfg_clk`` edge after which ``cfg_req`` is high to the edge after
+which ``cfg_ack`` is high, with the port otherwise idle, an access takes 5 cycles for a control register or an unused address and 7
+for a table half (8 at some phases of ``cfg_clk`` against ``clk``, 7 to 9 back to back). The table path takes five ``clk`` cycles
+where a control register takes one. Writes are idempotent and no read has a side effect, so an access that is repeated after a
+reset does no harm. A ``cfg_req`` that stays high after ``cfg_ack`` starts no new access.
 
 Address map
 -----------
@@ -272,7 +274,7 @@ Control registers
      - 0x00000002
      - bit 0 train armed, bit 1 table path owns the macros, bit 2 train owns them, bit 3 BIST owns them, bit 4 ``refused``
        (sticky), bits 10:8 cause of the last drop (0 none, 1 outside a train, 2 early, 3 framing, 4 range, 5 index), bit 11
-       ``bist_mode`` as synchronized, bit 12 ``bist_done``
+       ``bist_mode`` as synchronized, bit 12 ``bist_done``. Exactly one of bits 1 to 3 is set, and other bits read 0.
    * - 0x8002
      - ``CLEAR``
      - write
@@ -292,12 +294,14 @@ Control registers
      - ``DROPPED``
      - read, write clears
      - 0
-     - dropped bunches and lone beats since the last clear
+     - dropped bunches and lone beats since the last clear (32 bits, wraps)
    * - 0x8006
      - ``KICKSETS``
      - read, write clears
      - 0
-     - kick sets put out since the last clear, bunch 0's included
+     - kick sets put out since the last clear, bunch 0's included (32 bits, wraps)
+
+Writes to read-only registers are ignored.
 
 Requests that meet
 ==================
@@ -310,21 +314,26 @@ Requests that meet
    * - table access and ``tm_train_start``
      - An access starts at the ``clk`` edge after the synchronized request rises. If the start marker was seen at that edge or
        earlier, the train owns the macros and the access is refused. If the access started first, the train starts when the access
-       is complete, at most 4 cycles later; the 64-cycle wait for bunch 0 counts from the marker.
+       is complete, at most 4 cycles later; the 64-cycle wait for bunch 0 counts from the marker. Until then no train is armed: a
+       bunch is dropped as outside a train, a second start marker restarts the 64-cycle wait, and an end marker ends the train once
+       it has started (a later start marker in the wait cancels it).
    * - table access and ``tm_train_end``
      - The train hands the macros back at the first edge at which no accepted bunch and no control-word, feedforward or prediction
-       read is in flight, at most 70 cycles after the end marker. An access that starts before that edge is refused, one that starts
-       at it or later is performed. Which one a given access meets is decided by that edge alone, and the ``refused`` bit shows it.
+       read is in flight, at most 70 cycles after the train ends, however it ends. An access that starts before that edge is
+       refused, one that starts at it or later is performed. Which one a given access meets is decided by that edge alone, and the
+       ``refused`` bit shows it.
    * - table access and ``bist_mode``
      - ``bist_mode`` passes a two-flop synchronizer. BIST takes the macros at the first edge at which the synchronized ``bist_mode``
        is high and no table access is in flight (or the train has ended as above). An access that starts once BIST owns the macros is
        refused. An access in flight when ``bist_mode`` rises is completed first.
-   * - ``tm_train_start`` during a train or while ``bist_mode`` is high
+   * - ``tm_train_start`` during a train or while the synchronized ``bist_mode`` is high
      - ignored
    * - ``tm_train_start`` and ``tm_train_end`` at one edge
      - the end marker is ignored; the start marker arms a train if the table path owns the macros
    * - ``bist_start`` while BIST does not own the macros
      - ignored
+   * - ``bist_start`` during a BIST run
+     - ignored; ``bist_done`` rises one run's length after the first start
    * - ``rst_n`` low during a transfer, in any phase
      - The clk side forgets the request. The cfg side's acknowledge is cleared within two ``cfg_clk`` cycles of ``rst_n`` falling and
        stays low until the clk domain is out of reset. A write that the clk side had started is complete (a macro write takes two

@@ -108,7 +108,7 @@ Train operation
 
 A train is armed by ``tm_train_start`` and ended by ``tm_train_end``, by putting out the kicks for bunch 2047, or by a drop that
 makes the expected index 2048. A marker acts in the cycle after the rising edge of its port, as seen at ``clk`` (low at one edge
-and high at the next).
+and high at the next). A marker that is high when the clk domain leaves reset counts as a rising edge.
 
 Bunch 0
 -------
@@ -117,8 +117,9 @@ Bunch 0
 It then puts out bunch 0's kicks, 5 cycles after the edge at which the marker is first seen high (up to 4 cycles later when a
 table access in flight delays the start): each kick is ff[0] of its kicker when the kicker is enabled in the control word of
 bunch 0, else 0.
-These kicks are also u[-1]. The block then computes a and b for bunch 0 with bunch 0's gain set. Bunch 0 is accepted only if
-its second beat comes at least 64 cycles after the edge at which ``tm_train_start`` was first seen high.
+Bunch 0's kick set is put out also when the train ends before it. These kicks are also u[-1]. The block then computes a and b
+for bunch 0 with bunch 0's gain set. Bunch 0 is accepted only if its second beat comes at least 64 cycles after the edge at which
+``tm_train_start`` was first seen high.
 
 Accepting and dropping bunches
 ------------------------------
@@ -341,9 +342,8 @@ edge and never cuts a write short. A_DLY is tied high, and A_BIST_CLK takes the 
 half from a register-selected output of each wrapper, so the table path collects a plain OR of 20 words. It does so in two
 register stages: the first ORs the memories that the floorplan places together (FF0 and FF3, FF1 and FF4, FF2 and FF5, the eight
 memories facing the centre band, and the six in the south channel), the second the five groups, so that one word leaves each place
-instead of every memory's word crossing the north channel. A table read is acknowledged one ``clk`` cycle later than with one
-stage; the macros are free at the same edge as before. (Release 1.1; the reason is in *Release 1.1: channel, hold buffers and
-read-back* in ``runs/``.)
+instead of every memory's word crossing the north channel. The second stage adds one ``clk`` cycle to a table read but does not
+hold the macros longer.
 
 The word bits above are the word's order, which the bench, the register port and the sequencer see. At the pins of a feedforward
 memory the wrapper interleaves the four 16-bit fields: bit i of field f (word bit 16f + i) lies at macro bit 8 (i div 2) + 2f +
@@ -375,7 +375,7 @@ The macros have one owner at a time:
      - at the end of the train, after the last accepted bunch's kicks and prediction reads
    * - BIST
      - when ``bist_mode`` is high and the current owner is done
-     - when ``bist_mode`` falls and the BIST is idle
+     - when ``bist_mode`` falls and the BIST is idle (a run in progress is abandoned)
 
 Table accesses from the register port are performed only while the table path owns the macros. Otherwise they are acknowledged
 without effect, a refused read returns 0, and the sticky status bit ``refused`` is set. So a functional read and a table write never
@@ -391,8 +391,16 @@ up r1 w0; down r0 w1; down r1 w0; up r0) twice, with a solid background (all zer
 inverted on odd addresses). It tests the macros in three groups (the eight gain memories, the eight feedforward memories and the four
 constrained gain memories), so that no more macros are active at once than in a train. ``bist_fail[i]`` is set when any read of
 macro i differs (0 to 7 gain, 8 to 15 feedforward, 16 to 19 constrained gain). ``bist_done`` rises when all groups are complete
-and stays high until the next start. The BIST uses the macros' BIST port, and A_MEN and A_BIST_MEN are held low for one cycle on
-each side of a change of A_BIST_EN. The BIST clock gate is open only while ``bist_mode`` is high.
+and stays high until the next start. A rising edge of ``bist_start`` during a run is ignored. The BIST uses the macros' BIST port,
+and A_MEN and A_BIST_MEN are held low for one cycle on each side of a change of A_BIST_EN.
+
+If the synchronized ``bist_mode`` falls during a run, the BIST abandons it. It completes the operation in progress and leaves the
+run as it leaves a group, with A_BIST_EN dropped two cycles after the last operation, and is idle at most four ``clk`` cycles after
+it sees ``bist_mode`` low. ``bist_done`` stays low, ``bist_fail`` has no meaning, and the table path takes the macros back at the
+next edge once the BIST is idle. Every table must then be loaded again.
+
+The BIST clock gate is open while the synchronized ``bist_mode`` is high, while a run is in progress or being abandoned, and during
+reset.
 
 Clocks, resets and modes
 ========================
@@ -444,11 +452,12 @@ Clocks, resets and modes
      - 0
      - 0
      - 1
-     - ``clk``, ``cfg_clk``; the BIST clock gate is open only here
+     - ``clk``, ``cfg_clk``; the BIST clock gate is open
 
-In capture mode both clock domains run from ``test_clk``, so the paths between them (the held request, address and data, and the
-acknowledge) are timed like any other path. The capture mode has its own constraint file and is closed for setup and hold at the
-slow and fast corners.
+In capture mode every register takes its functional input on ``test_clk``, with the reset synchronizers bypassed, so the register
+port and the sequencer work as in func. The paths between the two domains (the held request, address and data, and the
+acknowledge) are then timed like any other path. The capture mode has its own constraint file and is closed for setup and hold at
+the slow and fast corners.
 
 Resets
 ------
