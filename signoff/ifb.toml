@@ -37,6 +37,12 @@ top = "ifb_tb"
 files = ["tb/ifb_tb_ref.sv", "tb/ifb_tb_fault.sv", "tb/ifb_tb.sv"]
 plusargs = ["+test=bist_fault"]
 
+# corner cases of the register port, the BIST and the markers, in a bench file of their own since the main bench is held fixed
+[[extra_bench]]
+top = "ifb_tb_cases"
+files = ["tb/ifb_tb_cases.sv"]
+plusargs = ["+test=regport_turnaround", "+test=regport_reraise", "+test=bist_abort", "+test=end_delayed_start"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
