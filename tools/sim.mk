@@ -8,16 +8,24 @@ SIM_SRAM_FILES := $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 SIM_RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SIM_TB_FILES := tb/ifb_tb_ref.sv tb/ifb_tb_fault.sv tb/ifb_tb.sv
 SIM_FILES = $(SIM_SRAM_FILES) sim/kit_cells.sv $(SIM_RTL_FILES) $(SIM_TB_FILES)
+# the corner-case bench, which the fault plants (bound to ifb_tb) would not build with
+CASES_FILES = $(SIM_SRAM_FILES) sim/kit_cells.sv $(SIM_RTL_FILES) tb/ifb_tb_cases.sv
+bench_files = $(if $(filter ifb_tb_cases,$(1)),$(CASES_FILES),$(SIM_FILES))
 SIM_THREADS := 4
 
-# one plusargs entry a run (commas stand for spaces): sign-off's runs and its extra bench bist_fault
-SIM_RUNS := +test=workload +test=alloc +test=errors +test=regport +test=resets,+seed=1 +test=resets,+seed=2 \
-  +test=markers +test=bist +test=bist_held +test=bist_early +test=bist_fault
+# one entry a run, TOP/PLUSARGS (commas stand for spaces): sign-off's runs, its extra bench bist_fault and the extra bench
+# ifb_tb_cases
+SIM_RUNS := ifb_tb/+test=workload ifb_tb/+test=alloc ifb_tb/+test=errors ifb_tb/+test=regport ifb_tb/+test=resets,+seed=1 \
+  ifb_tb/+test=resets,+seed=2 ifb_tb/+test=markers ifb_tb/+test=bist ifb_tb/+test=bist_held ifb_tb/+test=bist_early \
+  ifb_tb/+test=bist_fault ifb_tb_cases/+test=regport_turnaround ifb_tb_cases/+test=regport_reraise \
+  ifb_tb_cases/+test=bist_abort ifb_tb_cases/+test=end_delayed_start
+SIM_TOPS := ifb_tb ifb_tb_cases
 SIM_PERIOD := +period_ns=8
 
-POPPY_OPTIONS := --top ifb_tb --timescale 1ns/1ps -DFUNCTIONAL --threads 1 --build-threads $(SIM_THREADS)
+POPPY_BENCH_OPTIONS := --timescale 1ns/1ps -DFUNCTIONAL --threads 1 --build-threads $(SIM_THREADS)
+POPPY_OPTIONS := --top ifb_tb $(POPPY_BENCH_OPTIONS)
 VERILATOR_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -DFUNCTIONAL \
-  --timescale 1ns/1ps --top-module ifb_tb --threads 1 --build-jobs $(SIM_THREADS)
+  --timescale 1ns/1ps --threads 1 --build-jobs $(SIM_THREADS)
 
 .PHONY: bench bench-verilator bench-lanes16
 
@@ -28,10 +36,12 @@ bench:
 	poppy sim $(POPPY_OPTIONS) --lint-only $(SIM_FILES)
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
-	  args=$$(echo $$run | tr ',' ' '); \
-	  name=$$(echo $$run | tr -d '+' | tr ',' '_'); \
+	  top=$${run%%/*}; \
+	  files="$(SIM_FILES)"; [ $$top = ifb_tb_cases ] && files="$(CASES_FILES)"; \
+	  args=$$(echo $${run#*/} | tr ',' ' '); \
+	  name=$$(echo $${run#*/} | tr -d '+' | tr ',' '_'); \
 	  start=$$(date +%s.%N); \
-	  poppy sim $(POPPY_OPTIONS) --cache $(SIM_DIR)/poppy/cache $(SIM_FILES) $$args $(SIM_PERIOD) \
+	  poppy sim --top $$top $(POPPY_BENCH_OPTIONS) --cache $(SIM_DIR)/poppy/cache-$$top $$files $$args $(SIM_PERIOD) \
 	    > $(SIM_DIR)/poppy/$$name.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/poppy/$$name.log | tail -1); \
 	  [ -n "$$verdict" ] || verdict="BENCH FAIL (no verdict)"; \
@@ -41,19 +51,23 @@ bench:
 	done; \
 	exit $$failed
 
-# the same runs from one Verilator binary
-$(SIM_DIR)/verilator/Vifb_tb: $(SIM_FILES)
-	@mkdir -p $(SIM_DIR)
-	verilator $(VERILATOR_OPTIONS) -Mdir $(SIM_DIR)/verilator $(SIM_FILES) > $(SIM_DIR)/verilator.log 2>&1 \
-	  || { tail -20 $(SIM_DIR)/verilator.log; exit 1; }
+# the same runs from one Verilator binary a bench
+define verilator_bench
+$(SIM_DIR)/verilator/$(1)/V$(1): $(call bench_files,$(1))
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator $(VERILATOR_OPTIONS) --top-module $(1) -Mdir $(SIM_DIR)/verilator/$(1) $(call bench_files,$(1)) \
+	  > $(SIM_DIR)/verilator/$(1).log 2>&1 || { tail -20 $(SIM_DIR)/verilator/$(1).log; exit 1; }
+endef
+$(foreach top,$(SIM_TOPS),$(eval $(call verilator_bench,$(top))))
 
-bench-verilator: $(SIM_DIR)/verilator/Vifb_tb
+bench-verilator: $(foreach top,$(SIM_TOPS),$(SIM_DIR)/verilator/$(top)/V$(top))
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
-	  args=$$(echo $$run | tr ',' ' '); \
-	  name=$$(echo $$run | tr -d '+' | tr ',' '_'); \
+	  top=$${run%%/*}; \
+	  args=$$(echo $${run#*/} | tr ',' ' '); \
+	  name=$$(echo $${run#*/} | tr -d '+' | tr ',' '_'); \
 	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/verilator/Vifb_tb $$args $(SIM_PERIOD) > $(SIM_DIR)/verilator/$$name.log 2>&1; \
+	  $(SIM_DIR)/verilator/$$top/V$$top $$args $(SIM_PERIOD) > $(SIM_DIR)/verilator/$$name.log 2>&1; \
 	  verdict=$$(grep -vE '^- ' $(SIM_DIR)/verilator/$$name.log | tail -1); \
 	  grep -qE '^BENCH FAIL|^%Error|Assertion failed' $(SIM_DIR)/verilator/$$name.log && verdict="BENCH FAIL"; \
 	  [ "$$verdict" = "BENCH PASS" ] || verdict="BENCH FAIL"; \
