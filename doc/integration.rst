@@ -17,7 +17,7 @@ running north to south and TopMetal2 trunks and straps running east to west acro
 is free for chip wiring.
 
 The macros stand in three columns and six rows, flush with the core's west and east edges, with C0 and C1 in the centre band.
-Their places in die coordinates, as in layouts closure-5 and closure-6 (``reports/floorplan_macros.txt``), are:
+Their places in die coordinates, as in layouts closure-5 to closure-7 (``reports/floorplan_macros.txt``), are:
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +689,7 @@ once the clock tree is built. The scan pins lie on the south edge in the order `
 ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, eastwards. A lockup latch (sg13g2_dllrq_1) stands where a chain passes
 from a rising-edge flop to the falling-edge flops of the memory wrappers, after the chain's first flop, and where chain 4
 passes from the ``clk`` side to the 90 flops of the ``cfg_clk`` side and back. Lockup latches add no shift cycle. The
-lengths below are those of layout run closure-6, the layout of release 1.2 (``scan_chains.txt`` of the run, which lists
+lengths below are those of layout run closure-7 (``scan_chains.txt`` of the run, which lists
 every flop in order). The flow stitches the chains again in each layout run, so take the lengths from the
 ``scan_chains.txt`` that comes with your views.
 
@@ -699,23 +699,21 @@ every flop in order). The flow stitches the chains again in each layout run, so 
    * - chains
      - flops
      - lockup latch after flop
-   * - 0 to 3, 6 to 10, 12 to 14
+   * - 0
+     - 902
+     - 1
+   * - 1 to 3, 5 to 10, 12 to 15
      - 901
      - 1
    * - 4
      - 901
      - 810 (``clk`` to ``cfg_clk`` side) and 900 (``cfg_clk`` back to ``clk`` side)
-   * - 5, 11
+   * - 11
      - 901
      - none
-   * - 15
-     - 900
-     - 1
 
-That is 14,415 flops in all (14,254 up to release 1.0; release 1.1 adds 161 registers, the 160 of the table read-back's first
-stage and one that delays the table acknowledge, and the chain of the ``cfg_clk`` side moved from 5 to 4). From release 1.2
-chain 4 ends on ``u_csr.request_wdata_q[31]``, a ``clk`` register, where it ended on ``held_wdata[19]`` of the ``cfg_clk``
-side before.
+That is 14,417 flops in all. Chain 4 ends on ``u_csr.request_address_q[7]``, a ``clk`` register, so no ``scan_out`` follows
+``cfg_clk``.
 
 Shift and capture
 -----------------
