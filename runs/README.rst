@@ -15,7 +15,8 @@ record gives no such figure reads "not measured".
 
 *Releases 1.0 and 1.1: layouts and trials* (``releases.rst``) sums up the layouts of those releases, their figures and what
 was left open. *Release 1.2: delay cells for hold, clean scan ends and area back within 62%* (``release_1_2.rst``) does the
-same for release 1.2.
+same for release 1.2, and *Closure-7: register port, BIST and end marker mended, and the routed layout checked in CI*
+(``closure_7.rst``) for the layout that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -1037,3 +1038,58 @@ same for release 1.2.
      - not measured
      - not measured
      - release_1_2.rst
+   * - base
+     - ``make final`` at f86dda6 on this machine, 8 threads, then ``make timing``
+     - +0.203 (``make timing``)
+     - 0.000
+     - +0.074 (``make timing``)
+     - 7 gcell layers
+     - 102,670 (synthesis report) / final DEF byte for byte closure-6's
+     - 61.47% (closure-6's)
+     - 0 (router)
+     - 1,927,372 um2 (summed from the final DEF and the cells' LEF sizes)
+     - closure_7.rst
+   * - n1
+     - ``make final`` with the RTL fixes, 8 threads, then ``make check-routed``
+     - +0.070 (``make timing``)
+     - 0.000
+     - +0.069 (``make timing``)
+     - 63 gcell layers (Metal1 10, Metal2 1, Metal3 23, Metal4 1, Metal5 28)
+     - 102,581 (synthesis report) / 1,361 hold cells; check-routed 20 of 20
+     - 62.10%
+     - 0 (router, route and ECO)
+     - 1,947,225 um2 (summed from the final DEF)
+     - closure_7.rst
+   * - tA, tB, tC
+     - n1's placement, the tree step with ``-may_skew 0.2``, an inverter-only tree, inverter leaf drivers
+     - tA as n1; tB no tree (CTS-0900); tC +0.476 after the tree step's repair
+     -
+     -
+     -
+     - tC 3,529 tree cells against 2,612
+     - not measured
+     - not measured
+     - tC 5,328 um2 more than n1 after the tree step
+     - closure_7.rst
+   * - so-c7-func
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at 0deb863
+     - SIGNOFF PARTIAL, 5 passed: bench 15 of 15, lines 99.5%, branches 98.8%, mutants 27 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - not measured
+     - closure_7.rst
+   * - closure-7, signoff-closure7
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 0deb863, empty HOME, 8 threads
+     - +0.170 (sign-off)
+     - 0.000
+     - +0.108 (sign-off)
+     - 63 gcell layers (Metal1 10, Metal2 1, Metal3 23, Metal4 1, Metal5 28)
+     - 102,561 / final DEF byte for byte n1's; SIGNOFF PASS, 29 checks; own checks pass; 1,361 hold cells
+     - 62.10% (over the 62%, pending)
+     - 0 (sign-off, with the extra rules); 0 (router)
+     - 1,947,225 um2
+     - closure_7.rst
