@@ -416,9 +416,9 @@ tap passes through a gap in the block's outer VDD trunk with 5 um to spare on ei
 Supply enters only at six VDD and six VSS pins on TopMetal2, three a rail on each of the north and south edges (a quarter,
 half and three quarters along, VDD 25 um west and VSS 25 um east of each point, 30 um wide). Connect them to the chip's
 TopMetal2 rails. Of the 2% (24 mV) of drop allowed a rail at 1.25 times the peak power, the block takes 12 mV from its taps
-to its cells and your rails may take 12 mV up to the taps. The peak is the in-train workload (88.4 mW on closure-6, the
-layout of release 1.2; 91.1 mW on closure-5, 91.3 mW on closure-4), and the current of each tap, the block's drop and its
-drop maps are given in *Yellowtail-IFB power and supply integrity*.
+to its cells and your rails may take 12 mV up to the taps. The peak is the in-train workload (91.9 mW on closure-7, 88.4 mW
+on closure-6, the layout of release 1.2), and the current of each tap, the block's drop and its drop maps are given in
+*Yellowtail-IFB power and supply integrity*.
 
 Views
 =====
@@ -782,9 +782,9 @@ The places of the macros are given in the table of section Outline and origin.
 Figures
 =======
 
-The figures below come from the layout of release 1.2, closure-6 (``make signoff`` in a clean clone of commit 89d3e70), and
-its whole sign-off run signoff-closure6, which ended in SIGNOFF PASS, recorded in *Release 1.2: delay cells for hold, clean
-scan ends and area back within 62%*.
+The figures below come from layout closure-7 (``make signoff`` in a clean clone of commit 0deb863), and its whole sign-off
+run signoff-closure7, which ended in SIGNOFF PASS, recorded in *Closure-7: register port, BIST and end marker mended, and
+the routed layout checked in CI*. Release 1.2's layout, closure-6, stands in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -794,17 +794,17 @@ scan ends and area back within 62%*.
      - measured by
    * - latency from the last BPM beat to the kicks, on the final netlist
      - 25 ``clk`` cycles at 32 lanes, one bunch every 55 cycles, 512 of 512 bunches correct
-     - ``make gate-workload`` in closure-6, signoff-closure6's gatesim
+     - ``make gate-workload`` in closure-7, signoff-closure7's gatesim
    * - clock insertion delay, slow corner
-     - ``clk`` 2.14 to 3.38 ns (SRAM clock pins to registers), ``cfg_clk`` 0.62 to 0.73 ns, ``test_clk`` 2.70 to 4.03 ns
-       (closure-5: 1.65 to 2.74, 0.59 to 0.69 and 2.18 to 3.34 ns, with a tree of 3,466 buffers against 2,736)
-     - ``make timing`` in closure-6 (``logs/final_modes_func_slow.log``, ``logs/final_modes_shift_slow.log``)
+     - ``clk`` 2.17 to 3.62 ns (SRAM clock pins to registers), ``cfg_clk`` 0.68 to 0.78 ns, ``test_clk`` 2.88 to 4.41 ns
+       (closure-6: 2.14 to 3.38, 0.62 to 0.73 and 2.70 to 4.03 ns)
+     - ``make timing`` in closure-7 (``logs/final_modes_func_slow.log``, ``logs/final_modes_shift_slow.log``)
    * - worst setup and hold slack, every mode and corner
-     - +0.293 ns, +0.112 ns (closure-5: +0.288 ns, +0.057 ns)
-     - signoff-closure6
+     - +0.170 ns, +0.108 ns (closure-6: +0.293 ns, +0.112 ns)
+     - signoff-closure7
    * - power, in-train workload and scan shift (typical corner)
-     - 88.4 mW and 83.0 mW; sign-off's 92.7 mW (closure-5: 95.5 mW)
-     - ``make grid-final grid-shift`` on closure-6, signoff-closure6
+     - 91.9 mW and 84.4 mW; sign-off's 96.3 mW (closure-6: 88.4 mW, 83.0 mW and 92.7 mW)
+     - ``make grid-final grid-shift`` on closure-7, signoff-closure7
    * - static drop at 1.25 times the peak, block only
-     - 9.11 mV (VDD) and 6.95 mV (VSS) of the block's 12 mV (closure-6)
+     - 8.25 mV (VDD) and 6.82 mV (VSS) of the block's 12 mV (closure-6: 9.11 and 6.95 mV)
      - ``make grid-final``, and sign-off's ir check
