@@ -1093,3 +1093,14 @@ same for release 1.2, and *Closure-7: register port, BIST and end marker mended,
      - 0 (sign-off, with the extra rules); 0 (router)
      - 1,947,225 um2
      - closure_7.rst
+   * - ci-18
+     - .ci/run on a clean clone of 63baa01, empty HOME
+     - 17 of 17 steps in 846 s, ``make check-routed`` among them (541 s)
+     -
+     -
+     -
+     - final DEF byte for byte closure-7's
+     -
+     - 0 (router)
+     - not measured
+     - closure_7.rst

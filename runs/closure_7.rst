@@ -243,6 +243,9 @@ corner), power 96.3 mW for the workload (closure-6: 92.7 mW), 102,561 synthesize
 violations, 0 router violations, ``clk`` arrival 2.97 ns at the slow corner. Mutants caught 27 of 30 and 19 of 20, with the
 same four survivors as so-c7-func.
 
+CI run ci-18 (``.ci/run`` on a clean clone of commit 63baa01 with an empty HOME) passed 17 of 17 steps in 846 s, the new
+routed layout check among them (541 s beside the other checks of the final layout).
+
 Not checked or left open
 ========================
 
