@@ -1104,3 +1104,14 @@ same for release 1.2, and *Closure-7: register port, BIST and end marker mended,
      - 0 (router)
      - not measured
      - closure_7.rst
+   * - ci-19
+     - .ci/run on a clean clone of 02b883f, empty HOME
+     - 17 of 17 steps in 843 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-7's
+     -
+     - 0 (router)
+     - not measured
+     - closure_7.rst
