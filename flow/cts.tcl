@@ -84,8 +84,11 @@ set_derates
 estimate_parasitics -placement
 record_slack ports
 
-# Repair setup, then hold with a margin for the SRAM inputs
+# Repair setup, give the slack that paths have to spare back to area and power, then repair hold with a margin for the
+# SRAM inputs
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+record_slack recovered
 repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
