@@ -16,7 +16,8 @@ record gives no such figure reads "not measured".
 *Releases 1.0 and 1.1: layouts and trials* (``releases.rst``) sums up the layouts of those releases, their figures and what
 was left open. *Release 1.2: delay cells for hold, clean scan ends and area back within 62%* (``release_1_2.rst``) does the
 same for release 1.2, and *Closure-7: register port, BIST and end marker mended, and the routed layout checked in CI*
-(``closure_7.rst``) for the layout that followed it.
+(``closure_7.rst``) for the layout that followed it, and *Closure-8: spare setup slack given back to area and power*
+(``closure_8.rst``) for the area recovery after it.
 
 .. list-table::
    :header-rows: 1
@@ -1115,3 +1116,36 @@ same for release 1.2, and *Closure-7: register port, BIST and end marker mended,
      - 0 (router)
      - not measured
      - closure_7.rst
+   * - tD
+     - closure-7's placement with area recovery at the tree step, 4 threads, then ``make check-routed``
+     - +0.055 (``make timing``)
+     - 0.000
+     - +0.079 (``make timing``)
+     - 69 gcell layers (Metal1 9, Metal2 1, Metal3 17, Metal5 42)
+     - 102,581 / 1,321 hold cells; check-routed 20 of 20
+     - 61.59%
+     - 0 (router, route and ECO)
+     - 1,931,144 um2 (summed from the final DEF)
+     - closure_8.rst
+   * - closure-8, signoff-closure8
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 5fec9ef, empty HOME, 8 threads
+     - +0.138 (sign-off)
+     - 0.000
+     - +0.119 (sign-off)
+     - 69 gcell layers (Metal1 9, Metal2 1, Metal3 17, Metal5 42)
+     - 102,561 / final DEF byte for byte tD's; SIGNOFF PASS, 29 checks; own checks pass; 1,321 hold cells
+     - 61.59%
+     - 0 (sign-off, with the extra rules); 0 (router)
+     - 1,931,144 um2
+     - closure_8.rst
+   * - ci-20
+     - .ci/run on a clean clone of 5fec9ef, empty HOME
+     - 17 of 17 steps in 904 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-8's
+     -
+     - 0 (router)
+     - not measured
+     - closure_8.rst

@@ -81,10 +81,10 @@ On run n1 (the layout of closure-7) it passed 20 of 20 items in 11 minutes at 8 
 Layout
 ======
 
-Run base rebuilt commit f86dda6 on this machine (``make final``, 8 threads): its final DEF is byte for byte closure-6's
-(md5 978b9b06), so the flow still repeats exactly, and ``make timing`` on it gives closure-6's column below. Run n1 is the flow at 8 threads on the RTL with the three fixes. Closure-7
-is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 0deb863 with an empty HOME, and its final DEF is byte
-for byte n1's.
+Run base rebuilt commit f86dda6 on this machine (``make final``, 8 threads): its final DEF is byte for byte closure-6's (md5
+978b9b06), so the flow still repeats exactly, and ``make timing`` on it gives closure-6's column below. Run n1 is the flow
+at 8 threads on the RTL with the three fixes. Closure-7 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 0deb863 with an empty HOME, and its final DEF is byte for byte n1's.
 
 .. list-table:: closure-6 (release 1.2) against closure-7
    :header-rows: 1
@@ -211,7 +211,8 @@ Three trials from closure-7's placement, each at the tree step, none kept:
      - ``-sink_clustering_buffer sg13g2_inv_4``, closure-6's leaf drivers
      - skew on purpose taken (357 ps kept back), 3,529 tree cells, and 5,328 um2 more than n1 after the tree step's repairs
 
-The miss stands in ``signoff/pending`` as row ``utilization`` with its figure.
+The miss stood in ``signoff/pending`` as row ``utilization`` with its figure until the next layout, closure-8, gave the
+spare setup slack back to area (*Closure-8: spare setup slack given back to area and power*).
 
 Sign-off
 ========
@@ -250,7 +251,7 @@ Not checked or left open
 ========================
 
 - The overflow rise from 7 to 63 gcell layers was not traced beyond its places.
-- Utilization is 0.10 points over the specification's 62% (row ``utilization`` of ``signoff/pending``).
+- Utilization is 0.10 points over the specification's 62%, which closure-8 recovers.
 - Sign-off power rose by 3.6 mW (92.7 to 96.3 mW) with the buffer tree and the repairs. The shares were not traced.
 - The detailed power tables, tap currents and drop maps of *Yellowtail-IFB power and supply integrity* stay closure-6's; only
   its summary gives closure-7's figures.
