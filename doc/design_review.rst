@@ -140,11 +140,11 @@ covers it. Every bench run named here passes on the RTL (sign-off run bench-fina
      - The corridors between the C0/C1 island and the rows of G2 and G5 (184 and 187 um) are the only ways between the east
        end of the band and the rest of the block, and the allocation unit's plane 0 reads C0 and C1, whose pins face
        opposite corridors. The global routes overflow at the corridors' mouths: 8 gcell layers in closure-5, 7 in
-       closure-6, 63 in closure-7 (33 gcells of them in the corridor between G2 and C0), and 2 to 193 over the placement
-       draws of the router, placer, read-back and grid settings tried.
+       closure-6, 63 in closure-7 and 69 in closure-8 (33 and 35 gcells of them in the corridor between G2 and C0), and 2
+       to 193 over the placement draws of the router, placer, read-back and grid settings tried.
      - moderate
      - None. The single-track overflow at the mouths is accepted on the planned floorplan and grid from release 1.2, after
        the attempts recorded in ``runs/``: detailed routing clears it with no violation. Removing it would need a new place
        for the island or for the allocation unit (the plan's fallback, the east column gap).
-     - global routing of closure-5 to closure-7 and the runs in *Global-route overflow at the mouths of the island's
+     - global routing of closure-5 to closure-8 and the runs in *Global-route overflow at the mouths of the island's
        corridors* and *Release 1.2: delay cells for hold, clean scan ends and area back within 62%* (``runs/``); accepted

@@ -17,7 +17,7 @@ running north to south and TopMetal2 trunks and straps running east to west acro
 is free for chip wiring.
 
 The macros stand in three columns and six rows, flush with the core's west and east edges, with C0 and C1 in the centre band.
-Their places in die coordinates, as in layouts closure-5 to closure-7 (``reports/floorplan_macros.txt``), are:
+Their places in die coordinates, as in layouts closure-5 to closure-8 (``reports/floorplan_macros.txt``), are:
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +416,7 @@ tap passes through a gap in the block's outer VDD trunk with 5 um to spare on ei
 Supply enters only at six VDD and six VSS pins on TopMetal2, three a rail on each of the north and south edges (a quarter,
 half and three quarters along, VDD 25 um west and VSS 25 um east of each point, 30 um wide). Connect them to the chip's
 TopMetal2 rails. Of the 2% (24 mV) of drop allowed a rail at 1.25 times the peak power, the block takes 12 mV from its taps
-to its cells and your rails may take 12 mV up to the taps. The peak is the in-train workload (91.9 mW on closure-7, 88.4 mW
+to its cells and your rails may take 12 mV up to the taps. The peak is the in-train workload (91.8 mW on closure-8, 88.4 mW
 on closure-6, the layout of release 1.2), and the current of each tap, the block's drop and its drop maps are given in
 *Yellowtail-IFB power and supply integrity*.
 
@@ -689,7 +689,7 @@ once the clock tree is built. The scan pins lie on the south edge in the order `
 ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, eastwards. A lockup latch (sg13g2_dllrq_1) stands where a chain passes
 from a rising-edge flop to the falling-edge flops of the memory wrappers, after the chain's first flop, and where chain 4
 passes from the ``clk`` side to the 90 flops of the ``cfg_clk`` side and back. Lockup latches add no shift cycle. The
-lengths below are those of layout run closure-7 (``scan_chains.txt`` of the run, which lists
+lengths below are those of layout runs closure-7 and closure-8 (``scan_chains.txt`` of the run, which lists
 every flop in order). The flow stitches the chains again in each layout run, so take the lengths from the
 ``scan_chains.txt`` that comes with your views.
 
@@ -782,9 +782,9 @@ The places of the macros are given in the table of section Outline and origin.
 Figures
 =======
 
-The figures below come from layout closure-7 (``make signoff`` in a clean clone of commit 0deb863), and its whole sign-off
-run signoff-closure7, which ended in SIGNOFF PASS, recorded in *Closure-7: register port, BIST and end marker mended, and
-the routed layout checked in CI*. Release 1.2's layout, closure-6, stands in brackets.
+The figures below come from layout closure-8 (``make signoff`` in a clean clone of commit 5fec9ef), and its whole sign-off
+run signoff-closure8, which ended in SIGNOFF PASS, recorded in *Closure-8: spare setup slack given back to area and
+power*. Release 1.2's layout, closure-6, stands in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -794,17 +794,17 @@ the routed layout checked in CI*. Release 1.2's layout, closure-6, stands in bra
      - measured by
    * - latency from the last BPM beat to the kicks, on the final netlist
      - 25 ``clk`` cycles at 32 lanes, one bunch every 55 cycles, 512 of 512 bunches correct
-     - ``make gate-workload`` in closure-7, signoff-closure7's gatesim
+     - ``make gate-workload`` in closure-8, signoff-closure8's gatesim
    * - clock insertion delay, slow corner
-     - ``clk`` 2.17 to 3.62 ns (SRAM clock pins to registers), ``cfg_clk`` 0.68 to 0.78 ns, ``test_clk`` 2.88 to 4.41 ns
+     - ``clk`` 2.17 to 3.65 ns (SRAM clock pins to registers), ``cfg_clk`` 0.68 to 0.79 ns, ``test_clk`` 2.88 to 4.45 ns
        (closure-6: 2.14 to 3.38, 0.62 to 0.73 and 2.70 to 4.03 ns)
-     - ``make timing`` in closure-7 (``logs/final_modes_func_slow.log``, ``logs/final_modes_shift_slow.log``)
+     - ``make timing`` in closure-8 (``logs/final_modes_func_slow.log``, ``logs/final_modes_shift_slow.log``)
    * - worst setup and hold slack, every mode and corner
-     - +0.170 ns, +0.108 ns (closure-6: +0.293 ns, +0.112 ns)
-     - signoff-closure7
+     - +0.138 ns, +0.119 ns (closure-6: +0.293 ns, +0.112 ns)
+     - signoff-closure8
    * - power, in-train workload and scan shift (typical corner)
-     - 91.9 mW and 84.4 mW; sign-off's 96.3 mW (closure-6: 88.4 mW, 83.0 mW and 92.7 mW)
-     - ``make grid-final grid-shift`` on closure-7, signoff-closure7
+     - 91.8 mW and 84.1 mW; sign-off's 96.2 mW (closure-6: 88.4 mW, 83.0 mW and 92.7 mW)
+     - ``make grid-final grid-shift`` on closure-8, signoff-closure8
    * - static drop at 1.25 times the peak, block only
-     - 8.25 mV (VDD) and 6.82 mV (VSS) of the block's 12 mV (closure-6: 9.11 and 6.95 mV)
+     - 8.29 mV (VDD) and 6.79 mV (VSS) of the block's 12 mV (closure-6: 9.11 and 6.95 mV)
      - ``make grid-final``, and sign-off's ir check

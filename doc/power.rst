@@ -7,16 +7,16 @@ over the cells and the memories, and Metal1 rails. Your chip's rails connect to 
 each operating case, the block's own static drop and grid currents, the current of every tap, and the share of the drop
 budget that is left for your rails.
 
-Closure-7
+Closure-8
 =========
 
-Layout closure-7 carries the register port, BIST and sequencer fixes made after release 1.2, built by ``make signoff`` from a
-clean clone of commit 0deb863. Grid, outline and flow settings are release 1.2's. The block's own checks ran ``make
-grid-final grid-shift`` with these results at 1.25 times the analysed power, typical corner: in-train workload 91.9 mW
-analysed, block drop 8.25 mV (VDD) and 6.82 mV (VSS); scan shift 84.4 mW, 6.54 and 4.58 mV; worst current density 10.3% of
-the LEF's limit (Metal5), Via1 to Via4 9.1%, Metal1 8.0%, taps 3.9% (18.91 mA at most). Sign-off's power check reports
-96.3 mW for the workload (signoff-closure7, 92.7 mW on closure-6), and its ir check passes. The detailed tables, tap
-currents and maps below were not redone and remain closure-6's.
+Layout closure-8 carries the register port, BIST and sequencer fixes made after release 1.2 and an area recovery at the
+tree step, built by ``make signoff`` from a clean clone of commit 5fec9ef. Grid and outline are release 1.2's. The block's
+own checks ran ``make grid-final grid-shift`` with these results at 1.25 times the analysed power, typical corner: in-train
+workload 91.8 mW analysed, block drop 8.29 mV (VDD) and 6.79 mV (VSS); scan shift 84.1 mW, 6.56 and 4.60 mV; worst current
+density 10.3% of the LEF's limit (Metal5), Via1 to Via4 9.3%, Metal1 8.0%, taps 3.9% (18.88 mA at most). Sign-off's power
+check reports 96.2 mW for the workload (signoff-closure8, 96.3 mW on closure-7 and 92.7 mW on closure-6), and its ir
+check passes. The detailed tables, tap currents and maps below were not redone and remain closure-6's.
 
 Release 1.2 on closure-6
 ========================
