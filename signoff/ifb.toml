@@ -40,7 +40,7 @@ plusargs = ["+test=bist_fault"]
 # corner cases of the register port, the BIST and the markers, in a bench file of their own since the main bench is held fixed
 [[extra_bench]]
 top = "ifb_tb_cases"
-files = ["tb/ifb_tb_cases.sv"]
+files = ["tb/ifb_tb_ref.sv", "tb/ifb_tb_cases.sv"]
 plusargs = ["+test=regport_turnaround", "+test=regport_reraise", "+test=bist_abort", "+test=end_delayed_start"]
 
 [[inserted]]

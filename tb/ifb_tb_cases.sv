@@ -4,6 +4,8 @@ module ifb_tb_cases;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import ifb_tb_ref::signed14, ifb_tb_ref::gain_address, ifb_tb_ref::ff_address, ifb_tb_ref::cons_address;
+
   // ports
   logic clk;
   logic cfg_clk;
@@ -253,10 +255,6 @@ module ifb_tb_cases;
     end
   end
 
-  function automatic int signed14(logic [13:0] value);
-    return int'(signed'(value));
-  endfunction
-
   function automatic string kicks_text(logic [111:0] kicks);
     string text;
     text = "";
@@ -482,22 +480,9 @@ module ifb_tb_cases;
   endtask
 
   // ------------------------------------------------------------------
-  // table addresses and the kick tables of bunches 0 and 1
-
-  // Address arrays are filled element by element, because Verilator dropped the function calls inside an
+  // kick tables of bunches 0 and 1
+  // Address arrays below are filled element by element, because Verilator dropped the function calls inside an
   // array literal.
-
-  function automatic logic [15:0] gain_address(int memory, int row, int half);
-    return 16'h0000 | 16'(memory << 10) | 16'(row << 1) | 16'(half);
-  endfunction
-
-  function automatic logic [15:0] ff_address(int memory, int word, int half);
-    return 16'h2000 | 16'(memory << 10) | 16'(word << 1) | 16'(half);
-  endfunction
-
-  function automatic logic [15:0] cons_address(int memory, int word, int half);
-    return 16'h4000 | 16'(memory << 9) | 16'(word << 1) | 16'(half);
-  endfunction
 
   // bunch 0 with kickers 3 and 6 disabled, bunch 1 with all enabled, both on gain set 0
   localparam logic [15:0] CONTROL_0 = 16'h16e0;
