@@ -9,7 +9,7 @@ SIM_RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SIM_TB_FILES := tb/ifb_tb_ref.sv tb/ifb_tb_fault.sv tb/ifb_tb.sv
 SIM_FILES = $(SIM_SRAM_FILES) sim/kit_cells.sv $(SIM_RTL_FILES) $(SIM_TB_FILES)
 # the corner-case bench, which the fault plants (bound to ifb_tb) would not build with
-CASES_FILES = $(SIM_SRAM_FILES) sim/kit_cells.sv $(SIM_RTL_FILES) tb/ifb_tb_cases.sv
+CASES_FILES = $(SIM_SRAM_FILES) sim/kit_cells.sv $(SIM_RTL_FILES) tb/ifb_tb_ref.sv tb/ifb_tb_cases.sv
 bench_files = $(if $(filter ifb_tb_cases,$(1)),$(CASES_FILES),$(SIM_FILES))
 SIM_THREADS := 4
 
@@ -269,3 +269,22 @@ gate-workload-broken:
 	grep -q '^ERROR.*kick set for bunch' $(GATE_WORKLOAD_DIR)/broken/workload.log \
 	  || { echo "gate-workload-broken: FAIL (the run failed, but not on the kicks)"; exit 1; }; \
 	echo "gate-workload-broken: PASS (the cut kick bit fails the run, as expected)"
+
+# Probes that measure figures the documents give: the register port's access time in cfg_clk cycles, and the cycles that
+# an abandoned BIST run takes to idle
+PROBE_DIR := build/probe
+.PHONY: probe-access-time probe-bist-abandon
+
+probe-access-time:
+	@mkdir -p $(PROBE_DIR)
+	poppy sim --top access_time_tb $(POPPY_BENCH_OPTIONS) --cache $(PROBE_DIR)/access-cache $(SIM_SRAM_FILES) sim/kit_cells.sv \
+	  $(SIM_RTL_FILES) sim/probe/access_time_tb.sv > $(PROBE_DIR)/access_time.log 2>&1 || true
+	@grep -E '^(FIGURE|ERROR)' $(PROBE_DIR)/access_time.log || true
+	@grep -q '^PROBE DONE' $(PROBE_DIR)/access_time.log || { echo "probe-access-time: FAIL, log $(PROBE_DIR)/access_time.log"; exit 1; }
+
+probe-bist-abandon:
+	@mkdir -p $(PROBE_DIR)
+	poppy sim --top bist_abandon_tb $(POPPY_BENCH_OPTIONS) --cache $(PROBE_DIR)/bist-cache rtl/ifb_bist.sv \
+	  sim/probe/bist_abandon_tb.sv > $(PROBE_DIR)/bist_abandon.log 2>&1 || true
+	@grep -E '^(abort|FIGURE|ERROR)' $(PROBE_DIR)/bist_abandon.log || true
+	@grep -q '^PROBE DONE' $(PROBE_DIR)/bist_abandon.log || { echo "probe-bist-abandon: FAIL, log $(PROBE_DIR)/bist_abandon.log"; exit 1; }
