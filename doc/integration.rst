@@ -605,7 +605,7 @@ The host writes the gain, feedforward and constrained gain tables through the re
 4. The block lowers ``cfg_ack``. Raise ``cfg_req`` for the next access only after ``cfg_ack`` is seen low.
 
 An access takes about five ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack`` for a control register and about seven for a table
-half. Each 64-bit table word is written as two halves, bits 31:0 at the even address and bits 63:32 at the odd one.
+half, nine to ten back to back (run access-1). Each 64-bit table word is written as two halves, bits 31:0 at the even address and bits 63:32 at the odd one.
 
 .. list-table::
    :header-rows: 1

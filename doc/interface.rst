@@ -214,9 +214,10 @@ The port is a four-phase handshake on ``cfg_clk``:
 The request crosses to ``clk`` as a level through a two-flop synchronizer while address and data are held in ``cfg_clk`` registers,
 and the acknowledge crosses back the same way. Counted from the ``cfg_clk`` edge after which ``cfg_req`` is high to the edge after
 which ``cfg_ack`` is high, with the port otherwise idle, an access takes 5 cycles for a control register or an unused address and 7
-for a table half (8 at some phases of ``cfg_clk`` against ``clk``, 7 to 9 back to back). The table path takes five ``clk`` cycles
-where a control register takes one. Writes are idempotent and no read has a side effect, so an access that is repeated after a
-reset does no harm. A ``cfg_req`` that stays high after ``cfg_ack`` starts no new access.
+for a table half. A table access raised at the first edge after the previous ``cfg_ack`` is seen low takes 9 to 10, since the
+request waits for the acknowledge level to return to zero. The table path takes five ``clk`` cycles where a control register takes
+one. (Run access-1, ``make probe-access-time``.) Writes are idempotent and no read has a side effect, so an access that is repeated
+after a reset does no harm. A ``cfg_req`` that stays high after ``cfg_ack`` starts no new access.
 
 Address map
 -----------

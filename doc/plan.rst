@@ -396,7 +396,7 @@ and A_MEN and A_BIST_MEN are held low for one cycle on each side of a change of 
 
 If the synchronized ``bist_mode`` falls during a run, the BIST abandons it. It completes the operation in progress and leaves the
 run as it leaves a group, with A_BIST_EN dropped two cycles after the last operation, and is idle at most four ``clk`` cycles after
-it sees ``bist_mode`` low. ``bist_done`` stays low, ``bist_fail`` has no meaning, and the table path takes the macros back at the
+it sees ``bist_mode`` low (run bist-1, ``make probe-bist-abandon``). ``bist_done`` stays low, ``bist_fail`` has no meaning, and the table path takes the macros back at the
 next edge once the BIST is idle. Every table must then be loaded again.
 
 The BIST clock gate is open while the synchronized ``bist_mode`` is high, while a run is in progress or being abandoned, and during

@@ -1149,3 +1149,14 @@ same for release 1.2, and *Closure-7: register port, BIST and end marker mended,
      - 0 (router)
      - not measured
      - closure_8.rst
+   * - access-1, bist-1
+     - ``make probe-access-time``, ``make probe-bist-abandon`` on the RTL of 4e9fe2e
+     - access 5 (control register), 7 (table half), 9 to 10 back to back; BIST idle at most 4 cycles after the abandon
+     -
+     -
+     -
+     -
+     -
+     -
+     - not measured
+     - closure_7.rst

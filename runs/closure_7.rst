@@ -24,10 +24,31 @@ run cut by ``bist_mode`` stopped with the controller busy, and the macros, which
 ``bist_mode`` is low and the BIST is idle, stayed with the BIST until ``bist_mode`` rose again or ``rst_n``. The gate now
 stays open while the BIST is busy. A run whose synchronized ``bist_mode`` is low is abandoned: the controller leaves it
 through its drain and leave guard cycles around A_BIST_EN and raises no ``bist_done``. Busy also covers the two cycles in
-which the done flag settles, so the gate cannot close on it. A probe of the controller alone, with the synchronized
-``bist_mode`` falling at 33 points of a run (1 to 25,618 cycles), found it idle at most four cycles after the edge that first
-sees ``bist_mode`` low, with the memory enables low from the second cycle and A_BIST_EN low from the fourth, and
-``bist_done`` low in every case but the last, where the run had already ended.
+which the done flag settles, so the gate cannot close on it. Run bist-1 (``make probe-bist-abandon``, a probe of the
+controller alone, ``sim/probe/bist_abandon_tb.sv``), with the synchronized ``bist_mode`` falling at 33 points of a run (1 to
+25,618 cycles), found it idle at most four cycles after the edge that first sees ``bist_mode`` low, with the memory enables
+low from the second cycle and A_BIST_EN low from the fourth, and ``bist_done`` low in every case but the last, where the run
+had already ended::
+
+  abort after 25614 cycles: idle 3 cycles after the first edge that samples it low, ... done 0
+  abort after 25618 cycles: idle 1 cycles after the first edge that samples it low, ... done 1
+  FIGURE idle_cycles_worst 4
+
+Run access-1 (``make probe-access-time``, ``sim/probe/access_time_tb.sv``, on the RTL of commit 4e9fe2e) measured the access
+times that the specification now gives, counted from the ``cfg_clk`` edge after which ``cfg_req`` is high to the edge after
+which ``cfg_ack`` is high, over 200 accesses of each kind with ``cfg_clk`` at 20.026 ns drifting against ``clk``::
+
+  FIGURE access_cycles idle, control register: 5 to 5
+  FIGURE access_cycles idle, unused address: 5 to 5
+  FIGURE access_cycles idle, table write: 7 to 7
+  FIGURE access_cycles idle, table read: 7 to 7
+  FIGURE access_cycles back to back, table write: 9 to 10
+  FIGURE access_cycles back to back, table read: 9 to 10
+
+Back to back, the requester raises the next request at the first edge after it sees ``cfg_ack`` low. The same probe with
+``cfg_clk`` at 20.000 ns and five start offsets gave the same idle figures and 9 to 10 back to back. No run here saw the 8
+cycles at some phases that the first account of the access time gave. The probes only measure; they are not checks, and no
+run saw them fail.
 
 End marker during a delayed start (commit 4e9fe2e). While a start marker waited for a table access, an end marker cleared
 the armed flag, which was not set yet, and the start then armed the train. The sequencer now holds such an end marker and
