@@ -1160,3 +1160,38 @@ same for release 1.2, and *Closure-7: register port, BIST and end marker mended,
      -
      - not measured
      - closure_7.rst
+   * - ci-21
+     - .ci/run on a clean clone of 52666f9, empty HOME
+     - 17 of 17 steps in 883 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-8's
+     -
+     - 0 (router)
+     - not measured
+     - closure_8.rst
+   * - so-c8-func
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at 075e5a1, after the corner-case bench imports its
+       address functions from the bench package
+     - SIGNOFF PARTIAL, 5 passed: bench 15 of 15, lines 99.5%, branches 98.8%, mutants 27 of 30 and 19 of 20, the same
+       four survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - not measured
+     - closure_8.rst
+   * - ci-22
+     - .ci/run on a clean clone of 7533332, empty HOME
+     - 17 of 17 steps in 841 s
+     -
+     -
+     -
+     - final DEF byte for byte closure-8's
+     -
+     - 0 (router)
+     - not measured
+     - closure_8.rst

@@ -128,7 +128,11 @@ core less the macros, within the 62%), 0 DRC and router violations, ``clk`` arri
 caught 27 of 30 and 19 of 20 with the same four survivors as closure-7. The row ``utilization`` is removed from
 ``signoff/pending``.
 
-CI run ci-20 (``.ci/run`` on a clean clone of commit 5fec9ef with an empty HOME) passed 17 of 17 steps in 904 s.
+CI run ci-20 (``.ci/run`` on a clean clone of commit 5fec9ef with an empty HOME) passed 17 of 17 steps in 904 s, and ci-21
+on 52666f9 17 of 17 in 883 s. After the corner-case bench took its address functions from the bench package, so-c8-func
+(``signoff run --only lock,design,bench,coverage,mutants`` at 075e5a1) gave the same bench, coverage and mutant figures
+as so-c7-func, and ci-22 on 7533332 passed 17 of 17 steps in 841 s. Each of these CI runs rebuilt closure-8's final DEF
+byte for byte.
 
 Not checked or left open
 ========================
